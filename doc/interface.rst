@@ -140,11 +140,25 @@ short or long line                                       ``FRAME_COUNT`` increme
 Lane ports
 ----------
 
-The lane's ports are listed in the specification under Lane ports. A lane
-takes a word when ``crop_valid`` and ``crop_take`` are both high, and resets
-its word count on ``crop_start``. It raises ``res_valid`` once N(W) cycles
-after the cycle in which it takes the 384th word of a cell, and holds
-``res_score`` and ``res_event`` until a cycle with ``res_ready`` high.
-``lane_idle`` is high from that cycle until the next ``crop_start``.
-Configuration writes are taken in any cycle with ``cfg_valid`` high. The top
-sends them only while every lane is idle.
+The lane's ports are listed in the specification under Lane ports. Every lane
+input is registered at its pin, so the lane sees each input one cycle late.
+
+* A lane takes a word when ``crop_valid`` and ``crop_take`` are both high, and
+  restarts its word count on ``crop_start``. Words offered while it computes
+  or holds a result, or before any ``crop_start``, are ignored.
+* ``res_valid`` is first high N(W) cycles after the cycle in which the lane
+  takes the 384th word of a cell. ``res_score`` and ``res_event`` hold until
+  the transfer.
+* A transfer is a cycle in which ``res_valid`` is high and ``res_ready`` is
+  high. Because the lane samples ``res_ready`` through its pin register,
+  ``res_valid`` stays high for one more cycle after the transfer. The capture
+  register must not raise ``res_ready`` again until it has seen
+  ``res_valid`` low.
+* ``lane_idle`` falls two cycles after ``crop_start`` and rises two cycles
+  after the transfer. It is 1 after reset.
+* Configuration writes are taken in any cycle with ``cfg_valid`` high.
+  Addresses 513 to 1023 are ignored. The top sends writes only while every
+  lane is idle.
+* ``test_mode`` and ``scan_en`` go straight to the SRAM enables and the clock
+  gates, without a pin register, because a scan flop in their path would
+  change its own shift behaviour.

@@ -1,0 +1,23 @@
+// SRAM wrapper, 256 x 64
+
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Hold the macro disabled in test so scan shifting never writes it
+  fakeram_256x64 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable & ~test_mode)
+  );
+
+endmodule
