@@ -100,8 +100,13 @@ write to a read-only register                            SLVERR, no effect
 any access answered after a core reset started           SLVERR (see Resets)
 =======================================================  =========================
 
+The rows are checked in this order: an unlisted address gives DECERR before
+any SLVERR rule applies, and a refused write gets SLVERR whatever its strobes.
 Byte strobes apply to every other register: only the bytes whose strobe is 1
-are written. A write with ``wstrb`` of 0 is answered OKAY and changes nothing.
+are written. An accepted write with ``wstrb`` of 0 is answered OKAY and changes
+nothing, although an accepted ``SHIFT`` write still resends the unchanged value
+to the lanes. ``WEIGHT_LO`` is held on the ``aclk`` side and its accesses do
+not wait for the core.
 The address is taken as a byte address and its two low bits are ignored.
 
 Where requests meet
