@@ -25,25 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833334, "target_ns": 0.833334},
-    {"port": "s_axi_aclk", "period_ns": 1.666668, "target_ns": 1.666668}
+    {
+      "port": "clk",
+      "period_ns": 0.833334,
+      "target_ns": 0.833334
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 1.666668,
+      "target_ns": 1.666668
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "isc_top_tb",
-    "files": ["tb/models/fakeram_256x64.sv", "tb/isc_top_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/isc_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=lanes",
+      "+test=burst",
+      "+test=rowlast",
+      "+test=framing",
+      "+test=resets",
+      "+test=axi",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/isc_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64",
+    "isc_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/isc_top/config.mk", "sdc": ["constraints/isc_top/func.sdc"]},
-  "goal": {"figure": "bench_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/isc_top/config.mk",
+    "sdc": [
+      "constraints/isc_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -302,11 +302,11 @@ model gives:
 ===  ======  ===========================
 W    N(W)    Cell interval, eight lanes
 ===  ======  ===========================
-6    27,796  5,395
-7    27,796  5,395
-8    16,212  3,947
-9    16,212  3,947
-10   16,212  3,947
+6    27,796  5,399
+7    27,796  5,399
+8    16,212  3,951
+9    16,212  3,951
+10   16,212  3,951
 ===  ======  ===========================
 
 The crop path, from the cycle that takes a beat at the row port to the cycle

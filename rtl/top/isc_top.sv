@@ -566,7 +566,9 @@ module isc_top (
         end else if (watch_active[i]) begin
           watch_cycles[i] <= watch_cycles[i] + 3'd1;
         end
-        assert (!(watch_active[i] && watch_cycles[i] == 3'd6 && !watch_hit[i]))
+        // Check only while the reset pin is high too, because flops that start at random can leave
+        // the registered reset released for the first cycles before the pin reaches it.
+        assert (!(rst_n && watch_active[i] && watch_cycles[i] == 3'd6 && !watch_hit[i]))
           else $error("lane %0d result missed gate_valid within 6 cycles of res_valid", i);
       end
     end
