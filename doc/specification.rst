@@ -28,8 +28,10 @@ Lanes 0 to 3 form the south row from west to east, and lanes 4 to 7 the north
 row, so lane 4 sits above lane 0. ``OC_WIDTH`` (W below) is the output-channel
 width of the MAC array. It is a parameter of ``isc_lane`` that the top never
 overrides. Its value is chosen from 6 to 10 after the first synthesis, as the
-one whose lane cell count comes nearest 27,000. The run records give the
-choice.
+one whose lane cell count comes nearest 27,000. The first synthesis gave 37,277
+cells at W = 8, 34,060 at 7 and 29,999 at 6, so W is 6. At 6 a lane needs
+27,796 cycles a cell and eight lanes sustain one cell per about 5,400 cycles,
+inside the limits of 32,000 and 5,920.
 
 Clocks and modes
 ----------------

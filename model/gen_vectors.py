@@ -5,6 +5,7 @@ import argparse
 import contextlib
 import copy
 import os
+import re
 import sys
 
 import numpy as np
@@ -919,12 +920,22 @@ BUILDERS = {
 }
 
 
+def rtl_width():
+    text = open("rtl/lane/isc_lane.sv").read()
+    found = re.search(r"parameter int OC_WIDTH = (\d+)", text)
+    if not found:
+        raise SystemExit("gen_vectors: no OC_WIDTH default in rtl/lane/isc_lane.sv")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the stimulus and expected files of isc_top_tb.")
     parser.add_argument("folder", nargs="?", default="tb/vectors")
-    parser.add_argument("--width", type=int, default=8, choices=range(6, 11), help="OC_WIDTH of the lanes")
+    parser.add_argument("--width", type=int, choices=range(6, 11), help="OC_WIDTH of the lanes (default: the RTL's)")
     parser.add_argument("--only", nargs="*", choices=list(BUILDERS), help="write these runs only")
     arguments = parser.parse_args()
+    if arguments.width is None:
+        arguments.width = rtl_width()
     command = f"python3 model/gen_vectors.py --width {arguments.width} {arguments.folder}"
     print(f"writing bench vectors for OC_WIDTH {arguments.width} into {arguments.folder}")
     for name, builder in BUILDERS.items():

@@ -1,7 +1,7 @@
 // Classifier lane
 
 module isc_lane #(
-  parameter int OC_WIDTH = 8
+  parameter int OC_WIDTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
