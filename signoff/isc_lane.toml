@@ -29,6 +29,17 @@ name = "*"
 modes = ["func"]
 input_pct = [0.0, 55.0]
 output_pct = [0.0, 55.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+# scan shift keeps the same shares of its own period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

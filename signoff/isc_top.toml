@@ -6,7 +6,7 @@ related_clocks = [["clk", "aclk"]]
 
 [vars]
 out = "build/isc_top/results/asap7/isc_top/base"
-lane = "build/isc_lane/views"
+lane = "build/isc_lane/abstract"
 
 [files]
 synth = "$out/1_2_yosys.v"

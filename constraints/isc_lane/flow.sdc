@@ -1,0 +1,71 @@
+# isc_lane flow constraints
+
+# Core clock
+set clk_period 833.334
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM view is typical only, so its delays carry twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Output load
+# Every output meets the top's capture register beside the lane: a short stub and one buffer
+# input. The inputs get no driving cell here, unlike in the sign-off modes, because the lane's
+# timing views are written from these constraints and write_timing_model would count a driver
+# into every arc.
+set_load 2 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set lane_edge [at_mean_arrival clk]
+
+# Both sides of every lane port are registers, so each side starts with 55% of the period,
+# written from the farthest lane of each interface.
+set budget [expr {0.55 * $clk_period}]
+
+# Crop bus, from the hub
+set crop_inputs [get_ports {crop_valid crop_word[*] crop_take crop_start crop_event[*]}]
+set_input_delay -max $budget {*}$lane_edge $crop_inputs
+set_input_delay -min 0 {*}$lane_edge $crop_inputs
+
+# Result bus, to the hub
+set result_outputs [get_ports {res_valid res_score[*] res_event[*]}]
+set_input_delay -max $budget {*}$lane_edge [get_ports res_ready]
+set_input_delay -min 0 {*}$lane_edge [get_ports res_ready]
+set_output_delay -max $budget {*}$lane_edge $result_outputs
+set_output_delay -min 0 {*}$lane_edge $result_outputs
+
+# Configuration bus, from the control column
+set config_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
+set_input_delay -max $budget {*}$lane_edge $config_inputs
+set_input_delay -min 0 {*}$lane_edge $config_inputs
+
+# Status
+set_output_delay -max $budget {*}$lane_edge [get_ports lane_idle]
+set_output_delay -min 0 {*}$lane_edge [get_ports lane_idle]
+
+# Reset branch, from the top's reset tree
+set_input_delay -max $budget {*}$lane_edge [get_ports rst_n]
+set_input_delay -min 0 {*}$lane_edge [get_ports rst_n]
+
+# Test ports
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay -max $budget {*}$lane_edge $test_inputs
+set_input_delay -min 0 {*}$lane_edge $test_inputs
+set_output_delay -max $budget {*}$lane_edge [get_ports {scan_out[*]}]
+set_output_delay -min 0 {*}$lane_edge [get_ports {scan_out[*]}]
+
+# Scan enable
+# test_mode and scan_en stay free here, unlike in the sign-off modes, so that placement and
+# repair see the scan enable tree and the shift paths. scan_en only changes between shifts at
+# 200 MHz, six core cycles apart, so its setup is checked over six cycles and its hold at the
+# launching edge.
+set_multicycle_path 6 -setup -from [get_ports scan_en]
+set_multicycle_path 5 -hold -from [get_ports scan_en]

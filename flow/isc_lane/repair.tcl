@@ -1,0 +1,8 @@
+# Lane setup repair
+
+# Repair setup on the global placement, ahead of legalization
+estimate_parasitics -placement
+repair_timing_helper -setup
+
+# Connect the supplies of the repair buffers
+global_connect
