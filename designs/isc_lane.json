@@ -57,7 +57,8 @@
       "+test=framing",
       "+test=resets",
       "+test=axi",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=thresholds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,6 +4,7 @@
 import argparse
 import contextlib
 import copy
+import math
 import os
 import re
 import sys
@@ -115,6 +116,85 @@ class Network:
             won = scores[winners == c, c]
             level = int(np.median(won)) if len(won) else int(np.median(scores[:, c]))
             self.thresholds.append(level & 0xFFFF)
+
+
+def averages(crop, w1, w2, bias1, bias2, shift1, shift2):
+    """Global averages of layer 2 for one crop."""
+    p1 = m.max_pool(m.activate(m.conv3x3(crop.astype(np.int64), w1, bias1), shift1))
+    p2 = m.max_pool(m.activate(m.conv3x3(p1, w2, bias2), shift2))
+    return p2.sum(axis=(1, 2)) >> 6
+
+
+def calibrate(sums):
+    """Bias each channel to its median sum, and shift so that the top of the range just fits 8 bits."""
+    stack = np.stack(sums)
+    values = stack.transpose(1, 0, 2, 3).reshape(stack.shape[1], -1)
+    bias = np.clip(-np.percentile(values, 50, axis=1).astype(np.int64), -32768, 32767)
+    top = np.percentile(values + bias[:, None], 99.5)
+    return bias, max(0, math.ceil(math.log2(max(top, 1) / 255)))
+
+
+class SteepNetwork:
+    """Positive layer 3 weights and no layer 3 shift, so that a change of any average moves every score.
+
+    Every class has the same weights in its own order, so a brighter crop raises all scores alike.
+    """
+
+    def __init__(self, seed):
+        crops = sample_crops(np.random.default_rng([seed, 2]), 32)
+        zero8, zero16 = np.zeros(8, dtype=np.int64), np.zeros(16, dtype=np.int64)
+        for attempt in range(16):
+            rng = np.random.default_rng([seed, 4, attempt])
+            w1 = rng.integers(-24, 25, size=(8, 3, 3, 3))
+            w2 = rng.integers(-12, 13, size=(16, 8, 3, 3))
+
+            # Set biases and shifts from the sample crops, layer by layer
+            sums1 = [m.conv3x3(crop.astype(np.int64), w1, zero8) for crop in crops]
+            bias1, shift1 = calibrate(sums1)
+            pooled1 = [m.max_pool(m.activate(total + bias1[:, None, None], shift1)) for total in sums1]
+            bias2, shift2 = calibrate([m.conv3x3(p1, w2, zero16) for p1 in pooled1])
+
+            # Keep a draw in which every average varies from crop to crop
+            found = np.array([averages(crop, w1, w2, bias1, bias2, shift1, shift2) for crop in crops])
+            if found.std(axis=0).min() >= 3 and found.max() < 255:
+                break
+        else:
+            raise RuntimeError("thresholds: no network with live averages")
+        self.layers = (w1, w2, bias1, bias2, shift1, shift2)
+        self.w3 = np.array([rng.permutation(np.tile(np.arange(1, 9), 2)) for o in range(8)])
+        self.shift = shift1 | shift2 << 8
+        self.thresholds = [0x7FFF] * 8
+        self.balance(crops)
+
+    def balance(self, crops):
+        """Set the output biases so that the classes win about equally often on these crops."""
+        sums = np.array([averages(crop, *self.layers) for crop in crops]) @ self.w3.T
+        bias3 = -sums.mean(axis=0).astype(np.int64)
+        for step in range(4000):
+            wins = np.bincount((sums + bias3).argmax(axis=1), minlength=8)
+            if wins.min() >= len(crops) // 10:
+                break
+            bias3 += np.where(wins < len(crops) / 8, 1, 0) - np.where(wins > len(crops) / 8, 1, 0)
+        self.bias3 = np.clip(bias3, -32768, 32767)
+        self.image = self.encode(self.w3, self.bias3)
+        return wins
+
+    def encode(self, w3, bias3):
+        w1, w2, bias1, bias2 = self.layers[:4]
+        return m.encode_weights(w1, w2, w3, bias1, bias2, bias3)
+
+    def saturating(self, kind):
+        """Layer 3 words that pin classes at the 16-bit limits: all but class 7 at the bottom
+        ("negative"), or class 0 at the bottom and the rest at the top ("positive")."""
+        w3, bias3 = self.w3.copy(), self.bias3.copy()
+        low = range(7) if kind == "negative" else range(1)
+        high = range(0) if kind == "negative" else range(1, 8)
+        for o in low:
+            w3[o], bias3[o] = -64, -32768
+        for o in high:
+            w3[o], bias3[o] = 64, 32767
+        image = self.encode(w3, bias3)
+        return [(address, image[address]) for address in list(range(112, 128)) + [132, 133]]
 
 
 # One bench run
@@ -262,7 +342,7 @@ class Run:
 
     # Row stream
 
-    def line(self, sof=False, last=None, count=m.LINE_BEATS, reset_beat=-1, sequencer_reset=False):
+    def line(self, sof=False, last=None, count=m.LINE_BEATS, reset_beat=-1, sequencer_reset=False, pause=0):
         index = len(self.lines)
         event = 0
         if sof:
@@ -288,14 +368,17 @@ class Run:
             self.driver_resets += 1
             self.discard_next = reset_beat >= count
 
-        line = m.Line(self.cursor, time, event, sof, closes if last is None else last, None, reset_beat, 16)
+        if pause % 4 or not 0 <= pause <= 60:
+            raise ValueError(f"{self.name}: a pause must be a multiple of 4 up to 60 cycles, not {pause}")
+        line = m.Line(self.cursor, time, event, sof, closes if last is None else last, None, reset_beat, 16,
+                      pause=pause)
         line.count = count
         line.counted = counted
         self.lines.append(line)
         period = self.line_period
         if period == FAST_LINE:
             period += int(self.rng.integers(0, 8))
-        self.cursor += max(period, 2 * count + (40 if reset_beat >= 0 else 0))
+        self.cursor += max(period, 2 * count + pause + (40 if reset_beat >= 0 else 0))
         return index
 
     def line_with_reset(self, beat, steps):
@@ -389,11 +472,13 @@ class Run:
         banner = f"// Generated by model/gen_vectors.py; regenerate with: {command}\n"
 
         # Line header: offer [127:96], row_time [95:64], row_event [63:48], reset, last and
-        # sof [46:44], beats [39:32], reset beat [31:24], reset length [23:8], 0x5A [7:0]
+        # sof [46:44], pause after beat 0 in units of 4 cycles [43:40], beats [39:32], reset
+        # beat [31:24], reset length [23:8], 0x5A [7:0]
         rows = []
         for line in self.lines:
             flags = int(line.sof) | int(line.last) << 1 | int(line.reset_beat >= 0) << 2
             header = (line.offer & m.MASK32) << 96 | line.time << 64 | line.event << 48 | flags << 44
+            header |= (line.pause // 4) << 40
             header |= len(line.beats) << 32 | (max(line.reset_beat, 0) & 0xFF) << 24
             header |= (line.reset_length & 0xFFFF) << 8 | 0x5A
             rows.append(f"{header:032x}")
@@ -645,6 +730,19 @@ def build_framing(width):
     run.line(count=13)
     run.line(sof=True)
     run.lines_until_closed()
+
+    # Pause after the first beat of the line behind a short line, while the ingress pads the
+    # short line and holds that beat. The idle bus shows the opposite of every sideband field
+    run.mark("held beat pause")
+    run.line(count=9)
+    run.line(sof=True, pause=32)
+    run.lines_until_closed()
+    with run.gap(2):
+        run.read(m.FRAME_COUNT)
+        run.read(m.STREAM_COUNT)
+    run.line(count=10)
+    run.line(last=True, pause=20)
+    run.line()
     run.final_checks()
     return run
 
@@ -849,6 +947,92 @@ def build_axi(width):
     return run
 
 
+# Thresholds at the score
+
+
+def build_thresholds(width):
+    """Every decision is judged against a threshold equal to its score, or one above it."""
+    network = SteepNetwork(41)
+
+    # Balance the classes on the crops of this run, which the network does not change
+    print("  thresholds: trial build for the crops")
+    run = thresholds_run(width, network)
+    crops = [run.model.crop(cell) for cell in run.model.cells if cell.kind == "dispatched"][:3 * m.LANES]
+    wins = network.balance(crops)
+    print(f"  thresholds: wins per class {[int(count) for count in wins]}")
+    return thresholds_run(width, network)
+
+
+def thresholds_run(width, network):
+    run = Run("thresholds", width, 41)
+    run.network = network
+    run.mark("setup")
+    run.load_weights()
+    run.configure(window=0, crop_sel=0)
+    run.epoch()
+
+    # Place one threshold write before each compare stage, since the timing does not depend on
+    # pixels. The last two waves load layer 3 words that saturate the scores
+    writes = []
+    for wave, kind in enumerate([None, None, None, "negative", "positive"]):
+        run.mark(f"wave {wave}")
+        if kind is not None:
+            words = network.saturating(kind)
+            with run.gap(2 * len(words) + 4):
+                run.write(m.CTRL, 0)
+                following = None
+                for address, word in words:
+                    if address != following:
+                        run.write(m.WEIGHT_ADDR, address)
+                    run.write(m.WEIGHT_LO, word & m.MASK32)
+                    run.write(m.WEIGHT_HI, word >> 32)
+                    following = address + 1
+                run.write(m.CTRL, 1)
+        if wave:
+            with run.gap(1):
+                run.write(m.CROP_SEL, wave % 3)
+        starts = []
+        for cell in range(m.LANES):
+            starts.append(run.line(sof=True))
+            for index in range(4):
+                run.line()
+        run.lines_until_closed()
+        last_group = run.cursor
+        probe = copy.deepcopy(run)
+        probe.final_checks()
+        decisions = probe.solve()
+        for number in range(len(writes), len(decisions)):
+            time = decisions[number].select_lo - 96
+            if time < last_group or (number and time <= decisions[number - 1].take_hi + 8):
+                raise RuntimeError(f"thresholds: no room for the threshold of decision {number}")
+            with run.group(time, 48):
+                run.write(m.THRESH, 0x7FFF)
+            writes.append((run.steps[-2], run.actions[-1]))
+            last_group = time + 48
+        run.cursor = max(run.cursor, result_time(run, starts[-1]) + 64)
+    run.final_checks()
+
+    # Fill in the class and value of each write from the scores of the whole run, since a later
+    # cell's body reaches back into the lines of earlier crops
+    decisions = copy.deepcopy(run).solve()
+    intended = []
+    for number, (entry, action) in enumerate(writes):
+        decision = decisions[number]
+        score = decision.scores[decision.bin]
+        above = (number + number // m.LANES) % 2 == 1 and score < 32767
+        entry["addr"] = action.addr = m.THRESH + 4 * decision.bin
+        entry["data"] = action.data = (score + int(above)) & 0xFFFF
+        intended.append(int(above))
+
+    # Check that every decision lands on the intended side of its threshold
+    decisions = run.solve()
+    reasons = [decision.reason for decision in decisions]
+    if reasons != intended:
+        raise RuntimeError(f"thresholds: reasons {reasons}, intended {intended}")
+    print(f"  thresholds: classes judged {sorted({decision.bin for decision in decisions})}")
+    return run
+
+
 # Decision queue back-pressure
 
 
@@ -917,6 +1101,7 @@ BUILDERS = {
     "resets": build_resets,
     "axi": build_axi,
     "backpressure": build_backpressure,
+    "thresholds": build_thresholds,
 }
 
 

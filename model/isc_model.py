@@ -278,6 +278,7 @@ class Line:
     beats: list = field(default_factory=list)
     reset_beat: int = -1
     reset_length: int = 16
+    pause: int = 0
     # filled by the model
     beat_lo: list = field(default_factory=list)
     beat_hi: list = field(default_factory=list)
@@ -555,6 +556,8 @@ class TopModel:
                     hi = max(line.offer, previous_hi + 2)
                     if short_missing:
                         hi += 4 * short_missing + 8
+                elif beat == 1 and line.pause:
+                    lo, hi = previous_lo + max(2, line.pause + 1), previous_hi + line.pause + 2
                 else:
                     lo, hi = previous_lo + 2, previous_hi + 2
                 for reset_lo, reset_hi, length in resets:

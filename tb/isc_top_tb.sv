@@ -385,10 +385,25 @@ module isc_top_tb;
     scramble_row_bus();
   endtask
 
+  // Show the opposite of the line's fields on the idle bus, so that a beat held inside the ingress
+  // must keep what was taken with it
+  task automatic pause_row_bus(input int line, input int cycles, input logic [127:0] header,
+                               input logic [127:0] data);
+    row_valid = 1'b0;
+    row_sof = ~header[44];
+    row_last = ~header[45];
+    row_event = ~header[63:48];
+    row_time = ~header[95:64];
+    row_data = ~data;
+    $display("%s line %0d: %0d idle cycles after beat 0", stamp(), line, cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
   initial begin : row_driver
     int index;
     int beats;
     int reset_beat;
+    int pause;
     logic [127:0] header;
     wait (epoch_set);
     index = 0;
@@ -400,6 +415,7 @@ module isc_top_tb;
       end
       beats = int'(header[39:32]);
       reset_beat = header[46] ? int'(header[31:24]) : -1;
+      pause = 4 * int'(header[43:40]);
 
       // Offer the line no earlier than its own cycle
       while (epoch_next() < longint'(header[127:96])) begin
@@ -413,6 +429,9 @@ module isc_top_tb;
         end
         if (beat < beats) begin
           send_beat(line, beat, beats, header, line_memory[index + 1 + beat]);
+        end
+        if (beat == 0 && pause > 0 && beats > 1) begin
+          pause_row_bus(line, pause, header, line_memory[index + 1]);
         end
       end
       index = index + beats + 1;
