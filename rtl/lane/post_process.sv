@@ -54,6 +54,8 @@ module post_process #(
   logic [2:0]                      step;
   logic [2:0]                      pixel_index;
   logic                            select_valid;
+  logic                            selected_valid;
+  logic [1:0]                      selected_pixel;
   logic                            biased_valid;
   logic [1:0]                      biased_pixel;
   logic                            scaled_valid;
@@ -62,6 +64,7 @@ module post_process #(
   logic                            row_half;
   logic                            window_first;
   logic                            pooled_ready;
+  logic                            accumulate;
   logic [OC_WIDTH-1:0][15:0]       scaled;
   logic [OC_WIDTH-1:0][7:0]        pooled;
   logic [1:0]                      top_bank;
@@ -96,6 +99,8 @@ module post_process #(
   end
 
   // Walk the four drained pixels
+  // Stay active through step 7 to clear the last write strobe. A pass's last feature write
+  // and average sum then land 12 cycles after its last tap, ahead of the commit at 14.
   always_ff @(posedge clk_post) begin
     if (reset) begin
       active <= 1'b0;
@@ -104,7 +109,7 @@ module post_process #(
       active <= 1'b1;
       step   <= 3'd1;
     end else if (active) begin
-      active <= step != 3'd6;
+      active <= step != 3'd7;
       step   <= step + 3'd1;
     end
   end
@@ -112,31 +117,47 @@ module post_process #(
   assign pixel_index  = tile_done ? 3'd0 : step;
   assign select_valid = (tile_done || (active && step <= 3'd3)) && (tile_layer != LAYER3 || pixel_index == 3'd0);
 
+  // Track each pixel through select, bias and scale
   always_ff @(posedge clk_post) begin
     if (reset) begin
-      biased_valid <= 1'b0;
-      biased_pixel <= '0;
-      scaled_valid <= 1'b0;
-      scaled_pixel <= '0;
+      selected_valid <= 1'b0;
+      selected_pixel <= '0;
+      biased_valid   <= 1'b0;
+      biased_pixel   <= '0;
+      scaled_valid   <= 1'b0;
+      scaled_pixel   <= '0;
     end else begin
-      biased_valid <= select_valid;
-      biased_pixel <= pixel_index[1:0];
-      scaled_valid <= biased_valid;
-      scaled_pixel <= biased_pixel;
+      selected_valid <= select_valid;
+      selected_pixel <= pixel_index[1:0];
+      biased_valid   <= selected_valid;
+      biased_pixel   <= selected_pixel;
+      scaled_valid   <= biased_valid;
+      scaled_pixel   <= biased_pixel;
     end
   end
 
-  always_comb begin
+  // Register the layer's shift to keep its select off the shifter paths. It is loaded at
+  // tile_done, and neither tile_layer nor SHIFT changes until the tile is done.
+  always_ff @(posedge clk_post) begin
     case (tile_layer)
-      LAYER1:  shift_amount = shift1;
-      LAYER2:  shift_amount = shift2;
-      default: shift_amount = shift3;
+      LAYER1:  shift_amount <= shift1;
+      LAYER2:  shift_amount <= shift2;
+      default: shift_amount <= shift3;
     endcase
   end
 
   assign row_half     = scaled_pixel[1];
   assign window_first = !tile_column[0] && !scaled_pixel[0];
   assign pooled_ready = scaled_valid && tile_layer != LAYER3 && tile_column[0] && scaled_pixel[0];
+
+  // Flag layer 2 pixels for the sums
+  always_ff @(posedge clk_post) begin
+    if (reset) begin
+      accumulate <= 1'b0;
+    end else begin
+      accumulate <= pooled_ready && tile_layer == LAYER2;
+    end
+  end
 
   for (genvar j = 0; j < OC_WIDTH; j++) begin : g_channel
     localparam int CHANNEL0 = j;
@@ -145,10 +166,12 @@ module post_process #(
 
     logic [15:0]        bias;
     logic [3:0][23:0]   channel_drain;
+    logic [23:0]        selected;
     logic signed [23:0] total;
     logic signed [23:0] biased;
     logic signed [23:0] shifted;
     logic [1:0][7:0]    partial;
+    logic [7:0]         pool_input;
     logic [13:0]        pool_sum;
 
     // Load the channel's bias from the word and bank that hold it
@@ -166,12 +189,18 @@ module post_process #(
       end
     end
 
-    // Add the bias, then ReLU except on layer 3
+    // Register the selected drain word to keep the select, fanned out from tile_done, and the
+    // bias add in separate cycles
     for (genvar p = 0; p < 4; p++) begin : g_pixel
       assign channel_drain[p] = drain[p][j];
     end
 
-    assign total = signed'(channel_drain[pixel_index[1:0]]) + 24'(signed'(bias));
+    always_ff @(posedge clk_post) begin
+      selected <= channel_drain[pixel_index[1:0]];
+    end
+
+    // Add the bias, then ReLU except on layer 3
+    assign total = signed'(selected) + 24'(signed'(bias));
 
     always_ff @(posedge clk_post) begin
       if (tile_layer != LAYER3 && total < 24'sd0) begin
@@ -212,11 +241,17 @@ module post_process #(
     end
 
     // Sum pooled layer 2 pixels for the global average
+    // Register the pooled byte to keep the row select and the max compare a cycle ahead of
+    // the add.
+    always_ff @(posedge clk_post) begin
+      pool_input <= pooled[j];
+    end
+
     always_ff @(posedge clk_post) begin
       if (pass_start) begin
         pool_sum <= '0;
-      end else if (pooled_ready && tile_layer == LAYER2) begin
-        pool_sum <= pool_sum + 14'(pooled[j]);
+      end else if (accumulate) begin
+        pool_sum <= pool_sum + 14'(pool_input);
       end
     end
 
