@@ -62,13 +62,15 @@ $(lane_stamps)/place_report.done: $(lane_stamps)/place_report.hash
 # Each Liberty view is written in a session of its own corner, from the flow constraints,
 # which set no driving cell: with both corners loaded the fast view gets the slow
 # clock-to-output, and a driving cell is counted into every arc.
-$(eval $(call stage,isc_lane,abstract,place,generate_abstract,,$(LANE_LEF)))
+$(eval $(call stage,isc_lane,abstract,place,generate_abstract,@TYPICAL_LIB_FILES,$(LANE_LEF)))
 $(lane_stamps)/abstract.done: $(lane_stamps)/abstract.hash
 	mkdir -p $(dir $(LANE_LEF))
 	$(call orfs,isc_lane) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	cp $(lane_results)/isc_lane_slow.lib $(LANE_LIB_SLOW)
 	$(call orfs,isc_lane) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 	cp $(lane_results)/isc_lane_fast.lib $(LANE_LIB_FAST)
+	$(call orfs,isc_lane) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
+	cp $(lane_results)/isc_lane_typical.lib $(LANE_LIB_TYPICAL)
 	cp $(lane_results)/isc_lane.lef $(LANE_LEF)
 	touch $@
 
@@ -92,4 +94,9 @@ ci-lane: $(lane_stamps)/global_place.done
 	CHECK_DB=$(lane_results)/3_3_place_gp.odb CHECK_CONFIG=flow/isc_lane/config.mk \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_lane_floorplan.tcl
 
--include flow/isc_top/rules.mk
+include flow/isc_top/rules.mk
+
+# Test suite that continuous integration runs
+.PHONY: test
+test:
+	scripts/ci_test.sh

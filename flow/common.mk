@@ -38,6 +38,7 @@ stamps = $(BUILD)/$(1)/stamps
 LANE_LEF := $(BUILD)/isc_lane/abstract/isc_lane.lef
 LANE_LIB_SLOW := $(BUILD)/isc_lane/abstract/isc_lane_slow.lib
 LANE_LIB_FAST := $(BUILD)/isc_lane/abstract/isc_lane_fast.lib
+LANE_LIB_TYPICAL := $(BUILD)/isc_lane/abstract/isc_lane_typical.lib
 
 # Stage stamps
 # $(call stage,LEVEL,STAGE,STAGE BEFORE,ORFS STAGES,FILES READ,DATABASE WRITTEN[,ORFS ARGUMENTS]) makes

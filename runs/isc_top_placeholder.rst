@@ -24,17 +24,19 @@ The ASAP7 ``SDFH`` views hold one setup check on ``SI`` with no condition on
 ``SE``, so holding ``scan_en`` at 0 does not stop the timer. Chains of the top
 run across the whole die, so a chain head or tail can sit several hundred um
 from its ``scan_in`` or ``scan_out`` pin. Neither path is used in the functional
-mode. The functional constraints now cut the paths to ``SI`` pins and to
-``scan_out``, with the reason written beside them, and the shift mode times
-them at 5 ns.
+mode. The functional constraints were changed to cut the paths to ``SI`` pins
+and to ``scan_out``, with the reason written beside them, and the shift mode
+times them at 5 ns. The cut was later narrowed to the scan ports (see Top
+placement with the lane abstract).
 
-================================  ==========================  ==========================
-Same database, slow corner        before                      after
-================================  ==========================  ==========================
-Worst setup slack                 -346.9 ps at scan_out[15]   -107.0 ps
-Failing endpoints                 1165 (at the start of repair)  870
-TNS                                                           -31.3 ns
-================================  ==========================  ==========================
+=================================  ====================  =============
+Same database, slow corner         before                after
+=================================  ====================  =============
+Worst setup slack                  -346.9 ps             -107.0 ps
+Worst endpoint                     ``scan_out[15]``      ``u_control_regs/thresh[101]/D``
+TNS                                -34.1 ns              -31.3 ns
+Failing endpoints                  900                   870
+=================================  ====================  =============
 
 Unit fences and global placement
 --------------------------------
@@ -62,14 +64,14 @@ without fences then left an ingress flop 26 um inside lane 5, beyond the
 legalizer's reach of 27 um in rows, so the maximum displacement was raised to
 1000 sites and 200 rows.
 
-==========================  =====================  ================================
-Run                         no fences, routability  fences released, no routability
-==========================  =====================  ================================
-Global placement            800 s                  198 s
-Worst setup slack           -107.0 ps              -122.9 ps
-TNS                         -31.3 ns               -65.4 ns
-Failing endpoints           870                    1104
-==========================  =====================  ================================
+==========================  ========================  ================================
+Run                         no fences, routability    fences released, no routability
+==========================  ========================  ================================
+Global placement            800 s                     198 s
+Worst setup slack           -107.0 ps                 -122.9 ps
+TNS                         -31.3 ns                  -65.4 ns
+Failing endpoints           870                       1104
+==========================  ========================  ================================
 
 Timing did not improve with the fences on the placeholder, whose tall lanes
 put the column's two parts 270 um apart. The fences were kept, since they place

@@ -28,8 +28,8 @@ Fix
 The queue registers (``u_decision/store_*`` and the output register
 ``u_decision/gate_*``) are fenced during global placement into the east end of
 the spine, within 160 um of the ``gate_`` pins. The compare and argmax stages
-stay at the hub, so the wide score bus is not stretched. Two other changes were
-tried on the same floorplan and dropped:
+stay at the hub, so the wide score bus is not stretched. Three other changes were
+tried and dropped:
 
 * Signal wire parasitics of M4 and M5 in place of the platform's average,
   since the spine wires run on M4 and M6. It did not move the worst paths.
@@ -37,6 +37,9 @@ tried on the same floorplan and dropped:
   the dispatcher. The repeaters' valid depends on ``release_entry`` from the
   select and on the capture register beside the far lane, so pulling them to the
   hub lengthened those paths instead.
+* A fence at the hub for the compare and decide registers of the decision unit,
+  on the later abstract of 93.69 um height. Repair started at -806 ps and the
+  run was stopped.
 
 ================================  ==========  ==========  ==========  ==========
 Run on the same floorplan         WNS (ps)    TNS (ns)    Failing     Adopted
@@ -48,6 +51,5 @@ queue and hub fence, dispatcher   -121.2      -32.6       720         no
 queue and hub fence, select only  -296.6      -18.9       484         no
 ================================  ==========  ==========  ==========  ==========
 
-All runs used two threads each, the lane abstract of 101.79 um height and
-placement parasitics. Routing was not run, so congestion in the spine was not
-checked.
+The runs in the table used the lane abstract of 101.79 um height and placement
+parasitics. Routing was not run, so congestion in the spine was not checked.

@@ -36,3 +36,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database"
+
+# every port is driven by a BUFx4 and loads 4 fF at the chip level
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# reset and scan ports in func: half a core period each way
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.417]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+# shift mode keeps the functional budgets of the streams and half the shift period elsewhere
+[[timing.port]]
+name = "row_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "gate_*"
+modes = ["shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["rst_n", "test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

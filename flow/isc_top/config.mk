@@ -1,0 +1,59 @@
+# isc_top flow settings
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = isc_top
+export DESIGN_NICKNAME = isc_top
+export PLATFORM = asap7
+
+# Lane abstract
+LANE_LEF ?= $(PROJECT_DIR)/build/isc_lane/abstract/isc_lane.lef
+LANE_LIB_SLOW ?= $(PROJECT_DIR)/build/isc_lane/abstract/isc_lane_slow.lib
+LANE_LIB_FAST ?= $(PROJECT_DIR)/build/isc_lane/abstract/isc_lane_fast.lib
+export ADDITIONAL_LEFS = $(LANE_LEF)
+export ADDITIONAL_LIBS = $(LANE_LIB_SLOW)
+
+# Libraries and corners
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
+  $(PROJECT_DIR)/rtl/common/reset_tree.sv \
+  $(PROJECT_DIR)/rtl/common/clock_gate.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/isc_top/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 833
+# The stock adder map is left out, so that ABC's delay script maps the adders and comparators.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/keepout.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_lanes.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+# The ports are buffered by the stitch hook once the scan ports are joined to the chains.
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair.tcl
+export TNS_END_PERCENT = 100
+# At this low density global placement can leave a cell some 30 um inside a lane, beyond the
+# legalizer's default reach of 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}

@@ -1,0 +1,75 @@
+# isc_top build rules
+
+top_results := $(call results,isc_top)
+top_reports := $(call reports,isc_top)
+top_stamps := $(call stamps,isc_top)
+lane_abstract := $(call stamps,isc_lane)/abstract.done
+
+# The top's runs are pinned to four threads of their own.
+TOP_NUM_CORES := 4
+top_orfs = $(call orfs,isc_top) NUM_CORES=$(TOP_NUM_CORES)
+top_run = $(top_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
+top_check = CHECK_DB=$(1) CHECK_CONFIG=flow/isc_top/config.mk \
+  $(OPENROAD) -exit -no_init -no_splash scripts/check_top_floorplan.tcl
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-check top-early ci-top
+
+top-synth: $(top_stamps)/synth.done
+top-floorplan: $(top_stamps)/floorplan.done
+top-global-place: $(top_stamps)/global_place.done
+top-place: $(top_stamps)/place.done
+
+# Top synthesis, with the lanes as black boxes from their Liberty view
+$(eval $(call stage,isc_top,synth,,synth,@VERILOG_FILES @SDC_FILE @ADDITIONAL_LIBS,$(top_results)/1_synth.odb))
+$(top_stamps)/synth.hash: $(lane_abstract)
+$(top_stamps)/synth.done: $(top_stamps)/synth.hash
+	rm -f $(top_results)/clock_period.txt
+	$(top_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	REPORT_DB=$(top_results)/1_synth.odb $(OPENROAD) -exit -no_init -no_splash \
+	  flow/scripts/report_cells.tcl | tee $(top_reports)/synth_cells.txt
+	touch $@
+
+# Top floorplan: scan swap, outline, pins, lanes, keep-out, taps, grid and bumps
+$(eval $(call stage,isc_top,floorplan,synth,floorplan,@PRE_FLOORPLAN_TCL @FOOTPRINT_TCL \
+  @POST_FLOORPLAN_TCL @MACRO_PLACEMENT_TCL @PDN_TCL @POST_PDN_TCL @ADDITIONAL_LEFS @FAST_LIB_FILES \
+  flow/isc_top/geometry.tcl flow/scripts/scan_swap.tcl,$(top_results)/2_floorplan.odb))
+$(top_stamps)/floorplan.done: $(top_stamps)/floorplan.hash
+	$(top_orfs) do-floorplan
+	touch $@
+
+# Top global placement, timing driven within the unit fences, then the scan chains
+$(eval $(call stage,isc_top,global_place,floorplan,place,@PRE_GLOBAL_PLACE_SKIP_IO_TCL \
+  @POST_GLOBAL_PLACE_TCL flow/isc_top/geometry.tcl flow/scripts/scan_stitch.tcl,$(top_results)/3_3_place_gp.odb))
+$(top_stamps)/global_place.done: $(top_stamps)/global_place.hash
+	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Top repair and detailed placement
+$(eval $(call stage,isc_top,place,global_place,place,@POST_RESIZE_TCL,$(top_results)/3_place.odb))
+$(top_stamps)/place.done: $(top_stamps)/place.hash
+	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	REPORT_DB=$(top_results)/3_place.odb $(OPENROAD) -exit -no_init -no_splash \
+	  flow/scripts/report_cells.tcl | tee $(top_reports)/place_cells.txt
+	$(call top_run,report_timing.tcl,3_timing) CORNERS=slow REPORT_DB=$(top_results)/3_place.odb \
+	  REPORT_SDC=$(PROJECT_ROOT)/constraints/isc_top/func.sdc REPORT_FILE=$(top_reports)/place_timing_func_slow.txt
+	PICTURE_DB=$(top_results)/3_place.odb PICTURE_SVG=$(top_reports)/isc_top_place.svg \
+	  $(OPENROAD) -exit -no_init -no_splash flow/isc_top/picture.tcl
+	convert $(top_reports)/isc_top_place.svg +dither -colors 24 PNG8:$(top_reports)/isc_top_place.png
+	touch $@
+
+# Top floorplan targets on the placed design
+top-check: $(top_stamps)/place.done
+	$(call top_check,$(top_results)/3_place.odb)
+
+# Top constraints and taps before routing
+top-early: $(top_stamps)/place.done
+	signoff run signoff/isc_top.toml --early $(top_results)/3_place.odb
+
+# Continuous integration: the top through global placement
+ci-top: $(top_stamps)/global_place.done
+	for mode in func shift; do \
+	  $(call top_run,check_placed.tcl,ci_$$mode) CORNERS=slow CHECK_DB=$(top_results)/3_3_place_gp.odb \
+	    CHECK_SDC=$(PROJECT_ROOT)/constraints/isc_top/$$mode.sdc; \
+	done
+	$(call top_check,$(top_results)/3_3_place_gp.odb)
+	signoff run signoff/isc_top.toml --early $(top_results)/3_3_place_gp.odb
