@@ -28,11 +28,40 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  O
 9    ``OC_WIDTH`` 7 (scratch)        synthesis  n/a       n/a       n/a        n/a       n/a  4,115.6    34,060
 10   RTL at ``OC_WIDTH`` 6           placed     -0.1      -0.1      +10.3      n/a       n/a  3,788.9    29,312
 11   density 0.47                    placed     +2.3      0         +10.8      n/a       n/a  3,797.5    29,385
+12   drain select registered in      placed     +26.6     0         +9.0       n/a       n/a  3,858.3    29,630
+     post-processing
 ===  ==============================  =========  ========  ========  =========  ========  ===  =========  ======
 
-Run 11 is the current lane. Runs 1 to 9 are at ``OC_WIDTH`` 8 unless stated. The records
+Run 12 is the current lane (runs/isc_lane_postprocess.rst). Runs 1 to 9 are at ``OC_WIDTH`` 8 unless stated. The records
 give the details: the synthesis record for runs 1, 7, 8 and 9, the scan record for run 3, the
 scan enable record for runs 4 and 5, and the placement record for runs 10 and 11. Runs 5 and
 6 differ by the floorplan's tap estimate (a 0.27 um lower core) and by the driving cell that
 ``func.sdc`` gives every input from run 6 on. The RTL set ``OC_WIDTH`` to 6 between runs 6
 and 10.
+
+Top
+---
+
+The top runs on 4 threads. Area and cells leave out taps and the lanes. Runs 1 to 3 used a
+placeholder lane abstract, so their figures are estimates of an estimate.
+
+===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
+Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC  Area um2   Cells
+===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
+1    placeholder lane                placed     -346.9    -34,058.1    +22.7      n/a       n/a  3,811.8    25,302
+2    same database, scan paths cut   placed     -107.0    -31,325.7    +22.7      n/a       n/a  3,811.8    25,302
+3    fences released, routability    placed     -122.9    -65,421.3    +20.0      n/a       n/a  3,762.2    24,573
+     off
+4    real lane abstract              placed     -234.1    -104,222.9   +32.5      n/a       n/a  3,794.7    25,478
+5    M4/M5 wire parasitics           placed     -218.4    -109,001.2   +32.2      n/a       n/a  3,737.1    24,802
+6    queue fence                     placed     -68.8     -10,343.6    +23.9      n/a       n/a  4,026.8    27,000
+7    queue and hub fence             placed     -121.2    -32,606.1    +32.3      n/a       n/a  3,892.4    26,367
+8    queue fence, select fence       placed     -296.6    -18,904.2    +22.1      n/a       n/a  3,903.0    26,167
+9    lane 93.69 um tall              placed     -99.5     -14,363.2    +21.5      n/a       n/a  4,026.3    27,084
+10   scan-port multicycles, 10%      placed     -12.7     -144.7       +25.4      n/a       n/a  4,018.8    26,976
+     lane derate
+11   RTL: queue, room, ingress       placed     -33.7     -66.9        +12.2      n/a       n/a  4,042.2    26,862
+===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
+
+The records give the details: runs/isc_top_placeholder.rst for runs 1 to 3,
+runs/isc_top_queue.rst for runs 4 to 8 and runs/isc_top_place.rst for runs 9 to 11.
