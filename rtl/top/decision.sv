@@ -140,6 +140,8 @@ module decision (
   end
 
   // Queue decisions behind the head
+  // Write every decision into the store, even one that goes straight to the head, and skip its slot
+  // on the read side. This keeps gate_ready off the store entries' write enables.
   logic [StoreDepth-1:0][15:0] store_event;
   logic [StoreDepth-1:0][31:0] store_time;
   logic [StoreDepth-1:0][2:0]  store_bin;
@@ -147,17 +149,17 @@ module decision (
   logic [2:0]                  store_count;
   logic [2:0]                  write_slot;
   logic [2:0]                  read_slot;
+  logic                        store_empty;
+  logic                        head_offered;
   logic                        leave;
   logic                        head_free;
-  logic                        head_from_store;
-  logic                        head_direct;
-  logic                        store_write;
+  logic                        head_load;
 
+  assign store_empty = store_count == 3'd0;
+  assign head_offered = !store_empty || decide_valid;
   assign leave = gate_valid && gate_ready;
   assign head_free = !gate_valid || leave;
-  assign head_from_store = head_free && store_count != 3'd0;
-  assign head_direct = head_free && store_count == 3'd0 && decide_valid;
-  assign store_write = decide_valid && !head_direct;
+  assign head_load = head_free && head_offered;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,19 +167,19 @@ module decision (
       write_slot <= 3'd0;
       read_slot <= 3'd0;
     end else begin
-      if (store_write && !head_from_store)
+      if (decide_valid && !head_load)
         store_count <= store_count + 3'd1;
-      else if (head_from_store && !store_write)
+      else if (head_load && !decide_valid)
         store_count <= store_count - 3'd1;
 
-      if (store_write) begin
+      if (decide_valid) begin
         if (write_slot == 3'(StoreDepth - 1))
           write_slot <= 3'd0;
         else
           write_slot <= write_slot + 3'd1;
       end
 
-      if (head_from_store) begin
+      if (head_load) begin
         if (read_slot == 3'(StoreDepth - 1))
           read_slot <= 3'd0;
         else
@@ -187,7 +189,7 @@ module decision (
   end
 
   always_ff @(posedge clk) begin
-    if (store_write) begin
+    if (decide_valid) begin
       store_event[write_slot] <= decide_event;
       store_time[write_slot] <= decide_time;
       store_bin[write_slot] <= decide_bin;
@@ -196,6 +198,25 @@ module decision (
   end
 
   // Load the gate output register
+  logic [15:0] head_event;
+  logic [31:0] head_time;
+  logic [2:0]  head_bin;
+  logic [1:0]  head_reason;
+
+  always_comb begin
+    if (store_empty) begin
+      head_event = decide_event;
+      head_time = decide_time;
+      head_bin = decide_bin;
+      head_reason = decide_reason;
+    end else begin
+      head_event = store_event[read_slot];
+      head_time = store_time[read_slot];
+      head_bin = store_bin[read_slot];
+      head_reason = store_reason[read_slot];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_valid <= 1'b0;
@@ -204,26 +225,19 @@ module decision (
       gate_bin <= 3'd0;
       gate_sort <= 1'b0;
       gate_reason <= 2'd0;
-    end else if (head_from_store) begin
+    end else if (head_load) begin
       gate_valid <= 1'b1;
-      gate_event <= store_event[read_slot];
-      gate_time <= store_time[read_slot];
-      gate_bin <= store_bin[read_slot];
-      gate_sort <= store_reason[read_slot] == ReasonSorted;
-      gate_reason <= store_reason[read_slot];
-    end else if (head_direct) begin
-      gate_valid <= 1'b1;
-      gate_event <= decide_event;
-      gate_time <= decide_time;
-      gate_bin <= decide_bin;
-      gate_sort <= decide_reason == ReasonSorted;
-      gate_reason <= decide_reason;
+      gate_event <= head_event;
+      gate_time <= head_time;
+      gate_bin <= head_bin;
+      gate_sort <= head_reason == ReasonSorted;
+      gate_reason <= head_reason;
     end else if (leave) begin
       gate_valid <= 1'b0;
     end
   end
 
-  assign queue_empty = !gate_valid && store_count == 3'd0;
+  assign queue_empty = !gate_valid && store_empty;
   assign pending = {3'd0, gate_valid} + {1'b0, store_count} + {3'd0, compare_valid} + {3'd0, decide_valid};
 
 endmodule

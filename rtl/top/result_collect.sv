@@ -88,9 +88,8 @@ module result_collect (
   end
 
   // Repeat far results along the spine
-  logic [3:0]        repeat_valid;
-  logic [3:0][127:0] repeat_score;
-  logic [3:0]        idle_far;
+  logic [3:0] repeat_valid;
+  logic [3:0] idle_far;
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < 4; f++) begin
@@ -101,49 +100,114 @@ module result_collect (
         repeat_valid[f] <= capture_valid[far_lane(f)] && !release_entry[far_lane(f)];
         idle_far[f] <= idle_near[far_lane(f)];
       end
-      repeat_score[f] <= capture_score[far_lane(f)];
     end
   end
 
   // Gather candidates at the hub
-  logic [7:0]        candidate_valid;
-  logic [7:0][127:0] candidate_score;
+  logic [7:0] candidate_valid;
+  logic [7:0] candidate_next;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       candidate_valid[near_lane(n)] = capture_valid[near_lane(n)];
-      candidate_score[near_lane(n)] = capture_score[near_lane(n)];
+      candidate_next[near_lane(n)] = capture_next[near_lane(n)];
       lane_idle_hub[near_lane(n)] = idle_near[near_lane(n)];
     end
     for (int f = 0; f < 4; f++) begin
       candidate_valid[far_lane(f)] = repeat_valid[f];
-      candidate_score[far_lane(f)] = repeat_score[f];
+      candidate_next[far_lane(f)] = capture_valid[far_lane(f)] && !release_entry[far_lane(f)];
       lane_idle_hub[far_lane(f)] = idle_far[f];
     end
   end
 
+  // Register the queue room
+  // The select sees the occupancy of the cycle before. Count a result that passed in that cycle
+  // through sel_valid, so the queue still fills to eight decisions. A slot freed at the gate port is
+  // seen one cycle late.
+  logic [4:0] occupancy;
+  logic       room_spare;
+  logic       room_last;
+  logic       room;
+
+  assign occupancy = {1'b0, decision_pending} + {4'd0, sel_valid};
+
+  always_ff @(posedge clk) begin
+    if (!hub_rst_n) begin
+      room_spare <= 1'b0;
+      room_last <= 1'b0;
+    end else begin
+      room_spare <= occupancy < 5'd7;
+      room_last <= occupancy < 5'd8;
+    end
+  end
+
+  assign room = room_spare || (room_last && !sel_valid);
+
+  // Register the due flags a cycle ahead
+  // A lane is due when its candidate is valid and its entry holds the next sequence number. Build
+  // the flag from the state of the next cycle, so the select itself is only the AND-OR below. A lane
+  // given a new cell cannot hold a candidate yet, so its old entry is good enough here.
+  logic [7:0] due;
+  logic [7:0] due_next;
+  logic       passing;
+  logic [2:0] due_number;
+
+  assign passing = release_entry != 8'd0;
+  assign due_number = passing ? next_due + 3'd1 : next_due;
+
+  always_comb begin
+    for (int i = 0; i < Lanes; i++) begin
+      release_entry[i] = due[i] && room;
+      due_next[i] = candidate_next[i] && entry_valid[i] && entry_seq[i] == due_number;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hub_rst_n) begin
+      due <= 8'd0;
+      sel_valid <= 1'b0;
+      next_due <= 3'd0;
+    end else begin
+      due <= due_next;
+      sel_valid <= passing;
+      next_due <= due_number;
+    end
+  end
+
+  // Repeat the far scores already masked
+  // The repeater loads a far score only for the cycle in which its lane is due and loads zero
+  // otherwise, so the select ORs the far scores without a mask.
+  logic [3:0][127:0] repeat_score;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) begin
+      repeat_score[f] <= {128{due_next[far_lane(f)]}} & capture_score[far_lane(f)];
+    end
+  end
+
   // Pass only the result that is next due
-  // Stop the select when the queue could not take one more decision, counting those in flight.
-  logic [7:0]   due;
-  logic         room;
   logic [127:0] pick_score;
   logic [15:0]  pick_event;
   logic [31:0]  pick_time;
   logic         pick_malformed;
   logic         pick_coincident;
 
-  assign room = {1'b0, decision_pending} + {4'd0, sel_valid} < 5'd8;
-
   always_comb begin
     pick_score = '0;
+    for (int n = 0; n < 4; n++) begin
+      pick_score = pick_score | ({128{due[near_lane(n)]}} & capture_score[near_lane(n)]);
+    end
+    for (int f = 0; f < 4; f++) begin
+      pick_score = pick_score | repeat_score[f];
+    end
+  end
+
+  always_comb begin
     pick_event = '0;
     pick_time = '0;
     pick_malformed = 1'b0;
     pick_coincident = 1'b0;
     for (int i = 0; i < Lanes; i++) begin
-      due[i] = candidate_valid[i] && entry_valid[i] && entry_seq[i] == next_due;
-      release_entry[i] = due[i] && room;
-      pick_score = pick_score | ({128{due[i]}} & candidate_score[i]);
       pick_event = pick_event | ({16{due[i]}} & entry_event[i]);
       pick_time = pick_time | ({32{due[i]}} & entry_fire_time[i]);
       pick_malformed = pick_malformed | (due[i] & entry_malformed[i]);
@@ -151,25 +215,13 @@ module result_collect (
     end
   end
 
+  // Load the selected fields without an enable, because the decision reads them only with sel_valid
   always_ff @(posedge clk) begin
-    if (!hub_rst_n) begin
-      sel_valid <= 1'b0;
-      next_due <= 3'd0;
-    end else begin
-      sel_valid <= release_entry != 8'd0;
-      if (release_entry != 8'd0)
-        next_due <= next_due + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (release_entry != 8'd0) begin
-      sel_score <= pick_score;
-      sel_event <= pick_event;
-      sel_time <= pick_time;
-      sel_malformed <= pick_malformed;
-      sel_coincident <= pick_coincident;
-    end
+    sel_score <= pick_score;
+    sel_event <= pick_event;
+    sel_time <= pick_time;
+    sel_malformed <= pick_malformed;
+    sel_coincident <= pick_coincident;
   end
 
 endmodule

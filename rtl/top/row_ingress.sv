@@ -54,6 +54,26 @@ module row_ingress (
   logic [13:0]  beat_window;
   logic [31:0]  beat_transit;
 
+  logic [127:0] input_data;
+  logic         input_sof;
+  logic         input_last;
+  logic [15:0]  input_event;
+  logic [31:0]  input_time;
+  logic         input_enable;
+  logic [1:0]   input_crop_sel;
+  logic [13:0]  input_window;
+  logic [31:0]  input_transit;
+
+  logic [127:0] hold_data;
+  logic         hold_sof;
+  logic         hold_last;
+  logic [15:0]  hold_event;
+  logic [31:0]  hold_time;
+  logic         hold_enable;
+  logic [1:0]   hold_crop_sel;
+  logic [13:0]  hold_window;
+  logic [31:0]  hold_transit;
+
   logic         have_time;
   logic         synced;
   logic [31:0]  current_time;
@@ -76,7 +96,9 @@ module row_ingress (
   logic         last_pad;
   logic         stall_next;
 
-  // Capture each taken beat with the settings in force
+  // Register the row port every cycle
+  // The input registers load without an enable, because row_valid arrives late in the cycle and
+  // would otherwise qualify every data register. The registered taken flag qualifies them instead.
   assign taken = row_valid && row_ready;
 
   always_ff @(posedge clk) begin
@@ -87,21 +109,47 @@ module row_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (taken) begin
-      beat_data <= row_data;
-      beat_sof <= row_sof;
-      beat_last <= row_last;
-      beat_event <= row_event;
-      beat_time <= row_time;
-      beat_enable <= enable;
-      beat_crop_sel <= crop_sel;
-      beat_window <= coinc_window;
-      beat_transit <= transit_delay;
+    input_data <= row_data;
+    input_sof <= row_sof;
+    input_last <= row_last;
+    input_event <= row_event;
+    input_time <= row_time;
+    input_enable <= enable;
+    input_crop_sel <= crop_sel;
+    input_window <= coinc_window;
+    input_transit <= transit_delay;
+  end
+
+  // Hold the last taken beat
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      hold_data <= input_data;
+      hold_sof <= input_sof;
+      hold_last <= input_last;
+      hold_event <= input_event;
+      hold_time <= input_time;
+      hold_enable <= input_enable;
+      hold_crop_sel <= input_crop_sel;
+      hold_window <= input_window;
+      hold_transit <= input_transit;
     end
   end
 
+  // Read the beat taken in the cycle before, else the held one
+  assign beat_data = beat_valid ? input_data : hold_data;
+  assign beat_sof = beat_valid ? input_sof : hold_sof;
+  assign beat_last = beat_valid ? input_last : hold_last;
+  assign beat_event = beat_valid ? input_event : hold_event;
+  assign beat_time = beat_valid ? input_time : hold_time;
+  assign beat_enable = beat_valid ? input_enable : hold_enable;
+  assign beat_crop_sel = beat_valid ? input_crop_sel : hold_crop_sel;
+  assign beat_window = beat_valid ? input_window : hold_window;
+  assign beat_transit = beat_valid ? input_transit : hold_transit;
+
   // Classify the beat
-  assign same_time = beat_time == current_time;
+  // Compare the time straight from the input register, because every use of the result is
+  // qualified by beat_valid. This keeps the hold multiplexer out of the compare.
+  assign same_time = input_time == current_time;
   assign time_change = beat_valid && have_time && !same_time;
   assign short_line = time_change && synced && beat_count != LineBeats;
   assign long_line = beat_valid && have_time && same_time && synced && beat_count == LineBeats;
@@ -160,7 +208,7 @@ module row_ingress (
 
   always_ff @(posedge clk) begin
     if (beat_valid && (!have_time || !same_time))
-      current_time <= beat_time;
+      current_time <= input_time;
   end
 
   // Throttle the row port
@@ -197,11 +245,13 @@ module row_ingress (
       else
         word_data <= beat_data[63:0];
     end else if (second_half) begin
+      // Take the high half from the hold register, since no beat is ever taken in the cycle
+      // after a low half is sent.
       word_high <= 1'b1;
       if (high_is_pad)
         word_data <= 64'd0;
       else
-        word_data <= beat_data[127:64];
+        word_data <= hold_data[127:64];
     end
   end
 
