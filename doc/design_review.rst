@@ -1,72 +1,113 @@
 Design review
 =============
 
-The plan was reviewed by reading it against the requirements, working concrete
-cases through it. Each row below is a fault that was shown with a failing
-case. The fix is in the specification. The last column names the bench run,
-assertion or flow run that covers the fix, or the later run that will.
+The plan was reviewed by reading it against the requirements and working
+concrete cases through it. Each row below is a fault that was shown with a
+failing case. The fix is in the specification. The last column names the bench
+run, assertion or flow run that covers the fix, or the later run that will.
 
 First review
 ------------
 
-====  ===========================================  ========  ==========================================  ==============================
-Row   Failing case                                 Severity  Fix                                         Covered by
-====  ===========================================  ========  ==========================================  ==============================
-R1    ``row_sof`` on nine consecutive lines with   serious   Table of eight dispatched cells, a 32-line  bench run ``starts``
-      all lanes free opened nine crops, and a               record of starts, and the last start's
-      table bounded at four lost the fifth cell.            timestamp for the coincidence test.
-R2    A missing or late ``row_last`` closed the    serious   Every cell closes after exactly 32 of its   bench run ``rowlast``
-      wrong cell, marked a good cell malformed              own lines. ``row_last`` is judged against
-      or left the last cell open for good.                  the one cell that closes on that line.
-R3    A core reset in mid-line restarted the beat  serious   A change of ``row_time`` marks beat 0, and  bench run ``framing``
-      count, so the stream stayed misframed.                after a reset the ingress discards beats
-                                                            until ``row_time`` changes.
-R4    An internal AXI clock divider stayed unknown serious   No divider. The PLL delivers ``clk`` and    bench run ``resets``; four-state
-      in four-state simulation, or stopped the              ``s_axi_aclk`` on two pins. Clock gates     reset simulation (later run)
-      control clock during a core reset.                    are forced open during reset.
-R5    ``scan_en`` held at 1 in ``shift`` left      serious   In ``shift`` only ``test_mode`` is held.    shift-mode timing at both
-      every register behind an ICG untimed.                 ``scan_en`` is timed on ``clk``.            levels; scan shift simulation
-                                                                                                        (later run)
-R6    Far lanes needed seven registers to the      serious   The queue head is the gate output register  assertion in ``isc_top``,
-      gate output against the six-cycle limit.              and is entered directly when the queue is   bench run ``lanes``
-                                                            empty, so far lanes take six cycles.
-R7    The configuration bus to lane 7 needed       serious   Registered once per lane pair, and each     lane budgets and flat timing
-      521 ps against a 458 ps share.                        interface budgeted from its own source.     (later run)
-R8    Ten SRAMs need 420 um of logic-facing edge,  serious   Rectangular lane with the SRAMs in facing   lane floorplan run and
-      more than a 145 um square lane offers.                pairs across logic channels.                ``check_lane_floorplan``
-R9    At the requirements' 22,000 cycles for W =   serious   The model counts every cycle, and the RTL   ``model/isc_model.py cycles``;
-      8, W = 6 would exceed 32,000 cycles.                  is simulated once at W = 6.                 ``scripts/run_width6.sh``
-R10   The SRAM view draws 3.2 mW at 1.2 GHz, and   serious   Bank groups are clock gated, power is       power and IR runs at both
-      the IR split was inverted against the                 taken with workload activity, and the       levels (later run)
-      kit's measured drops.                                 split is 0.5% lane and 2.5% top.
-R11   The last layer-1 writes to feature banks     minor     The sequencer drains post-processing        bench comparison with the
-      met layer 2's first reads.                            before a pass reads what the previous one   model on every cell
-                                                            writes.
-====  ===========================================  ========  ==========================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``row_sof`` on nine consecutive lines with all lanes free opened nine crops, and a table bounded at four lost the fifth cell.
+     - serious
+     - A table of eight dispatched cells, a 32-line record of starts, and the last start's timestamp for the coincidence test.
+     - bench run ``burst``
+   * - R2
+     - A missing or late ``row_last`` closed the wrong cell, marked a good cell malformed or left the last cell open for good.
+     - serious
+     - Every cell closes after exactly 32 of its own lines. ``row_last`` is judged against the one cell that closes on that line.
+     - bench run ``rowlast``
+   * - R3
+     - A core reset in mid-line restarted the beat count, so the stream stayed misframed.
+     - serious
+     - A change of ``row_time`` marks beat 0, and after a reset the ingress discards beats until ``row_time`` changes.
+     - bench run ``framing``
+   * - R4
+     - An internal AXI clock divider stayed unknown in four-state simulation, or stopped the control clock during a core reset.
+     - serious
+     - No divider. The PLL delivers ``clk`` and ``s_axi_aclk`` on two pins. Clock gates are forced open during reset.
+     - bench run ``resets``; ``scripts/sim_fourstate.sh``
+   * - R5
+     - ``scan_en`` held at 1 in ``shift`` left every register behind an ICG untimed.
+     - serious
+     - In ``shift`` only ``test_mode`` is held, and ``scan_en`` is timed on ``clk``.
+     - shift-mode timing at both levels and the scan shift simulation (later runs)
+   * - R6
+     - Far lanes needed seven registers to the gate output against the six-cycle limit.
+     - serious
+     - The queue head is the gate output register and is entered directly when the queue is empty, so far lanes take six cycles.
+     - assertion in ``isc_top``; bench run ``lanes``
+   * - R7
+     - The configuration bus to lane 7 needed 521 ps against a 458 ps share.
+     - serious
+     - Registered once per lane pair, and each interface budgeted from its own source.
+     - lane budgets and flat timing (later run)
+   * - R8
+     - Ten SRAMs need 420 um of logic-facing edge, more than a 145 um square lane offers.
+     - serious
+     - A rectangular lane with the SRAMs in facing pairs across logic channels.
+     - lane floorplan run; ``make lane-check``
+   * - R9
+     - At the requirements' 22,000 cycles for W = 8, W = 6 would exceed 32,000 cycles.
+     - serious
+     - The model counts every cycle, and the RTL is simulated at W = 6, which is now the default.
+     - ``model/isc_model.py cycles``; bench run ``workload``; ``scripts/run_width6.sh``
+   * - R10
+     - The SRAM view draws 3.2 mW at 1.2 GHz, and the IR split was inverted against the kit's measured drops.
+     - serious
+     - Bank groups are clock gated, power is taken with workload activity, and the split is 0.5% lane and 2.5% top.
+     - power and IR runs at both levels (later run)
+   * - R11
+     - The last layer-1 writes to feature banks met layer 2's first reads.
+     - minor
+     - The sequencer drains post-processing before a pass reads what the previous pass writes.
+     - bench comparison with the model on every cell
 
 Second review
 -------------
 
-====  ===========================================  ========  ==========================================  ==============================
-Row   Failing case                                 Severity  Fix                                         Covered by
-====  ===========================================  ========  ==========================================  ==============================
-S1    A short line in a cell with ``CROP_X`` =     serious   The ingress sends exactly 24 words every    bench run ``framing``
-      32 left the lane two words short, so it               line, padding short lines and cutting long
-      never computed and blocked every later                ones, and marks every cell open on that
-      decision.                                             line malformed.
-S2    Overlapping cells with different ``CROP_X``  serious   ``CROP_X`` is stored with each cell, the    bench run ``lanes``
-      needed 24 words a line on a 12-word bus,              crop bus carries all 24 words of a line,
-      so one cell was classified from the wrong             and each lane's ``crop_take`` follows its
-      columns.                                              own cell's window.
-S3    A lane could be given a new cell while its   serious   A lane is free only when its table entry    bench run ``backpressure``
-      previous result still waited for its table            is empty, which happens when its result
-      entry, so the old result left with the new            passes the oldest-first select.
-      cell's fields.
-S4    Output budgets leave little room for the     serious   Not yet settled. The clock trees of both    top timing after the clock
-      clock insertion delay that the plan                   levels are built in a later run, and the    tree (later run)
-      requires, so ``row_ready`` and the                    port registers' arrivals are then
-      ``gate_`` outputs may fail after the tree.            measured.
-S5    Weights written just after the classifier    serious   Weight and ``SHIFT`` writes are accepted    bench run ``axi``
-      was disabled mixed old and new weights in             only while ``ENABLE`` is 0 and
-      lanes that were still computing.                      ``DRAINED`` is 1, else SLVERR.
-====  ===========================================  ========  ==========================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A short line in a cell with ``CROP_X`` = 32 left the lane two words short, so it never computed and blocked every later decision.
+     - serious
+     - The ingress sends exactly 24 words every line, padding short lines and cutting long ones, and marks every cell open on that line malformed.
+     - bench run ``framing``
+   * - S2
+     - Overlapping cells with different ``CROP_X`` needed 24 words a line on a 12-word bus, so one cell was classified from the wrong columns.
+     - serious
+     - ``CROP_X`` is stored with each cell, the crop bus carries all 24 words of a line, and each lane's ``crop_take`` follows its own cell's window.
+     - bench run ``lanes``
+   * - S3
+     - A lane could be given a new cell while its previous result still waited for its table entry, so the old result left with the new cell's fields.
+     - serious
+     - A lane is free only when its table entry is empty, which happens when its result passes the oldest-first select.
+     - bench run ``backpressure``
+   * - S4
+     - Output budgets leave little room for the clock insertion delay, so ``row_ready`` and the ``gate_`` outputs may fail after the trees are built.
+     - serious
+     - Not settled yet. The port registers' arrivals are measured once both levels have clock trees.
+     - top timing after the clock tree (later run); listed in signoff/pending
+   * - S5
+     - Weights written just after the classifier was disabled mixed old and new weights in lanes that were still computing.
+     - serious
+     - Weight and ``SHIFT`` writes are accepted only while ``ENABLE`` is 0 and ``DRAINED`` is 1, else SLVERR.
+     - bench run ``axi``

@@ -29,7 +29,8 @@ Port                       Dir  Clock   Use
 ``gate_sort``              out  clk     1 when the cell is to be sorted into the bin
 ``gate_reason[1:0]``       out  clk     0 sorted, 1 below threshold, 2 coincident, 3 malformed
 ``s_axi_aresetn``          in   aclk    AXI reset, active low
-``s_axi_aw*``, ``s_axi_w*`` in  aclk    AXI4-Lite write address and data (16-bit address, 32-bit data, 4-bit strobe)
+``s_axi_aw*``               in   aclk    write address (16 bits)
+``s_axi_w*``                in   aclk    write data (32 bits) and strobes (4 bits)
 ``s_axi_b*``               out  aclk    write response (``bresp``, ``bvalid``; ``bready`` in)
 ``s_axi_ar*``              in   aclk    read address
 ``s_axi_r*``               out  aclk    read data and response (``rready`` in)
@@ -60,25 +61,25 @@ Registers are 32 bits wide at byte addresses in the AXI space. Bits not listed
 read 0 and ignore writes. Every core register is cleared by a core reset.
 ``WEIGHT_LO`` is cleared by an AXI reset.
 
-=========  ================  ====  =======================================================
-Address    Name              Type  Fields
-=========  ================  ====  =======================================================
-0x000      ``CTRL``          RW    [0] ``ENABLE``: cells start only while it is 1
-0x004      ``STATUS``        RO    [7:0] ``lane_idle`` of lanes 7 to 0; [8] ``DRAINED``
-0x008      ``CROP_SEL``      RW    [1:0] 0, 1 or 2 for ``CROP_X`` of 0, 16 or 32
-0x00C      ``COINC_WINDOW``  RW    [13:0] coincidence window in core cycles
-0x010      ``TRANSIT_DELAY`` RW    [31:0] added to a cell's timestamp for its fire time
-0x014      ``SHIFT``         RW    [4:0] ``SHIFT1``, [12:8] ``SHIFT2``, [20:16] ``SHIFT3``
-0x020+4c   ``THRESH[c]``     RW    [15:0] signed threshold of class c, c from 0 to 7
-0x040      ``DROP_COUNT``    RO    cells dropped for want of a free lane
-0x044      ``FRAME_COUNT``   RO    framing errors (short or long lines)
-0x048      ``STREAM_COUNT``  RO    ``row_last`` on a line where no cell closes
-0x04C      ``CELL_COUNT``    RO    cells dispatched
-0x100      ``WEIGHT_ADDR``   RW    [8:0] next weight word: bank [8], word [7:0]
-0x104      ``WEIGHT_LO``     RW    [31:0] low half of the next weight word
-0x108      ``WEIGHT_HI``     WO    [31:0] high half; a write sends the word and
-                                   increments ``WEIGHT_ADDR`` (mod 512); reads 0
-=========  ================  ====  =======================================================
+=========  ==================  ====  =======================================================
+Address    Name                Type  Fields
+=========  ==================  ====  =======================================================
+0x000      ``CTRL``            RW    [0] ``ENABLE``: cells start only while it is 1
+0x004      ``STATUS``          RO    [7:0] ``lane_idle`` of lanes 7 to 0; [8] ``DRAINED``
+0x008      ``CROP_SEL``        RW    [1:0] 0, 1 or 2 for ``CROP_X`` of 0, 16 or 32
+0x00C      ``COINC_WINDOW``    RW    [13:0] coincidence window in core cycles
+0x010      ``TRANSIT_DELAY``   RW    [31:0] added to a cell's timestamp for its fire time
+0x014      ``SHIFT``           RW    [4:0] ``SHIFT1``, [12:8] ``SHIFT2``, [20:16] ``SHIFT3``
+0x020+4c   ``THRESH[c]``       RW    [15:0] signed threshold of class c, c from 0 to 7
+0x040      ``DROP_COUNT``      RO    cells dropped for want of a free lane
+0x044      ``FRAME_COUNT``     RO    framing errors (short or long lines)
+0x048      ``STREAM_COUNT``    RO    ``row_last`` on a line where no cell closes
+0x04C      ``CELL_COUNT``      RO    cells dispatched
+0x100      ``WEIGHT_ADDR``     RW    [8:0] next weight word: bank [8], word [7:0]
+0x104      ``WEIGHT_LO``       RW    [31:0] low half of the next weight word
+0x108      ``WEIGHT_HI``       WO    [31:0] high half; a write sends the word and
+                                     increments ``WEIGHT_ADDR`` (mod 512); reads 0
+=========  ==================  ====  =======================================================
 
 ``DRAINED`` is 1 when every lane is idle and the dispatcher table is empty.
 The counters wrap at 2^32.

@@ -61,7 +61,10 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
 10   scan-port multicycles, 10%      placed     -12.7     -144.7       +25.4      n/a       n/a  4,018.8    26,976
      lane derate
 11   RTL: queue, room, ingress       placed     -33.7     -66.9        +12.2      n/a       n/a  4,042.2    26,862
+     (first try)
+12   RTL: due a cycle ahead, masked  placed     +7.8      0            +12.2      n/a       n/a  3,961.1    26,322
+     repeaters
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 The records give the details: runs/isc_top_placeholder.rst for runs 1 to 3,
-runs/isc_top_queue.rst for runs 4 to 8 and runs/isc_top_place.rst for runs 9 to 11.
+runs/isc_top_queue.rst for runs 4 to 8 and runs/isc_top_place.rst for runs 9 to 11 and runs/isc_top_rtlfix.rst for runs 11 and 12.
