@@ -2,7 +2,8 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD := $(PROJECT_ROOT)/build
-FLOW_HOME ?= /opt/orfs/flow
+FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
+export FLOW_HOME
 PYTHON ?= python3
 OPENROAD ?= openroad
 
