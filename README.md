@@ -69,8 +69,8 @@ chains, which mix `clk` and `aclk` flops without lockup latches.
 ## Tools
 
 The project needs the installed OpenROAD-flow-scripts (in /opt/orfs), OpenROAD,
-Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with
-NumPy, and the machine's `signoff` command, which is the project's sign-off.
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, ImageMagick (for
+the top's picture), Python 3 with NumPy, and the machine's `signoff` command, which is the project's sign-off.
 Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Use
