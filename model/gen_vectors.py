@@ -1036,13 +1036,14 @@ def thresholds_run(width, network):
 # Decision queue back-pressure
 
 
-def spread_cells(run, count):
-    """Start cells two or three lines apart, each with its own crop position and transit delay."""
+def spread_cells(run, fire_times):
+    """Start cells two or three lines apart, each with its own crop position and the given fire time."""
     starts = []
-    for cell in range(count):
+    for fire_time in fire_times:
         with run.gap(2):
             run.write(m.CROP_SEL, int(run.rng.integers(0, 3)))
-            run.write(m.TRANSIT_DELAY, int(run.rng.integers(1 << 32)))
+            row_time = (run.time_base + run.cursor) & m.MASK32
+            run.write(m.TRANSIT_DELAY, (fire_time - row_time) & m.MASK32)
         starts.append(run.line(sof=True))
         for index in range(int(run.rng.integers(1, 3))):
             run.line()
@@ -1058,15 +1059,22 @@ def build_backpressure(width):
     run.epoch()
 
     for wave in range(2):
+        # Pick fire times for the sixteen decisions of the wave
+        # Decisions k and k + 7 share a queue store slot, so give them complementary fire
+        # times to make every stored time bit take both values.
+        fire_times = [int(run.rng.integers(1 << 32)) for cell in range(8)]
+        for cell in range(8, 16):
+            fire_times.append(~fire_times[cell - 7] & m.MASK32)
+
         # Fill the decision queue
         run.mark(f"first eight {wave}")
-        first = spread_cells(run, 8)
+        first = spread_cells(run, fire_times[:8])
         run.lines_until_closed()
         run.cursor = max(run.cursor, result_time(run, first[-1]) + 16)
 
         # Send eight more cells, whose results must wait beside their lanes
         run.mark(f"second eight {wave}")
-        second = spread_cells(run, 8)
+        second = spread_cells(run, fire_times[8:])
         run.lines_until_closed()
         run.cursor = max(run.cursor, result_time(run, second[-1]) + 16)
 
