@@ -32,8 +32,8 @@ Figures are from commit `492489b` (the lane's RTL and flow are unchanged since `
 | Lane utilization | 54% | 53.6% | `make lane-check` |
 | Plain channels | 12 um | 12.0 um (lane SRAM channels and lane spacing) | `make lane-check`, `make top-check` |
 | SLVT share | 35% a level | lane 27.1%, top 10.9% (placed) | runs/isc_lane_synth.rst, runs/isc_top_place.rst |
-| Line and branch coverage | 90% | lane 100% / 100%, top 99.75% / 99.32% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 27 / 18, top 26 / 18 | `signoff run --only mutants` |
+| Line and branch coverage | 90% | lane 100% / 100%, top 99.75% / 99.32% | runs/bench_mutants.rst |
+| Mutants caught | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | runs/bench_mutants.rst |
 | Setup and hold, both modes, SS and FF | 0 ps | not yet run (no clock tree) | |
 | Static IR drop | 0.5% lane, 2.5% top | not yet run | |
 | DRC, LVS | clean | not yet run | |
