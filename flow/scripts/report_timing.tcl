@@ -17,7 +17,13 @@ if {$tree} {
 # Parasitics: placement estimates, global routes, or those extracted from the routed wires
 set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
 switch $parasitics {
-  placement { estimate_parasitics -placement }
+  placement {
+    # The trees were sized with their wires on M5 (pre_cts.tcl), so they are estimated the same way.
+    if {$tree} {
+      set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -placement
+  }
   global_routing { estimate_parasitics -global_routing }
   spef {
     read_spef $::env(REPORT_SPEF)
