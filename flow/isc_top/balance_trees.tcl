@@ -113,6 +113,105 @@ foreach inst [$block getInsts] {
 }
 puts "Balance: $removed delay buffers of the tree builder removed"
 
+# Put far leaves on a branch of their own
+# The tree builder's sink clustering can give a leaf to a last-level branch hundreds of microns
+# away, and its wire repair then strings buffers along that wire. On run 16 the row ingress at
+# the north end of the control column (x 278 to 357 um, y 228 to 232 um) hung on branches at
+# x 610 to 658 um behind two to four wire buffers: 850 to 955 ps at SS, against 650 to 725 ps
+# for 93% of the top's registers. Hung straight on the nearest last-level branch instead, 27
+# leaves loaded that one buffer and still came 830 ps late. So the leaves that a wire buffer
+# drives are grouped by their nearest last-level branch, and each group gets a buffer of its
+# own at its centre, driven from that branch's input net: a sibling of the branch. Buffers left
+# without loads go.
+proc driver_inst {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+set last_level 0
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_\d+_\d+_clk_regs$} [$inst getName] -> level]} {
+    dict lappend branches $level $inst
+    set last_level [expr {max($last_level, $level)}]
+  }
+}
+if {$last_level == 0} {
+  error "balance: no branch buffers of the clk_regs tree"
+}
+set branches [dict get $branches $last_level]
+set groups {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} {
+    continue
+  }
+  set source [driver_inst [[$inst findITerm A] getNet]]
+  if {$source eq "NULL" || ![string match wire* [$source getName]]} {
+    continue
+  }
+  set nearest [lindex [lsort -integer -index 1 [lmap branch $branches {
+    list $branch [distance $branch $inst]
+  }]] 0 0]
+  dict lappend groups [$nearest getName] $inst
+}
+set rehomed 0
+set index 0
+dict for {name leaves} $groups {
+  set branch [$block findInst $name]
+  set x 0
+  set y 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set sibling [odb::dbInst_create $block [$branch getMaster] "clkbuf_far_${index}_clk_regs"]
+  $sibling setLocation [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]
+  $sibling setPlacementStatus PLACED
+  [$sibling findITerm A] connect [[$branch findITerm A] getNet]
+  set net [odb::dbNet_create $block "clknet_far_${index}_clk_regs"]
+  $net setSigType CLOCK
+  [$sibling findITerm Y] connect $net
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $net
+    incr rehomed
+  }
+  incr index
+}
+set pruned 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {![regexp {^(wire|clkbuf_\d+_)} [$inst getName]]} {
+      continue
+    }
+    if {[llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] > 0} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr pruned
+    set again 1
+  }
+}
+puts "Balance: $rehomed far leaves put on $index new level-$last_level branches, $pruned buffers left\
+  without loads removed"
+
 # Register tree of clk, behind the buffer that drives clk_regs
 proc clk_gap {} {
   expr {[lane_arrival slow $::slow_insertion] - [mean_clock_arrival clk slow]}
