@@ -32,6 +32,29 @@ estimate_parasitics -placement
 # the clk registers that it exchanges data with. Both chains are sized at the slow corner.
 source [file join [file dirname [info script]] balance_trees.tcl]
 
+# A buffer at the gate_ready pin
+# The port's own buffer was taken out by the setup repair, which left the pin driving 187 um of
+# wire (136 ps into 35 fF behind the 330 ps input budget, run 16's clock-tree trial). A buffer
+# put at the pin and kept from the repairs drives that wire instead.
+set block [ord::get_db_block]
+set port [$block findBTerm gate_ready]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] gate_ready_pin_buffer]
+$pin_buffer setLocation [expr {min([$pin_box xMin], [$core xMax] - 2000)}] \
+  [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - 270))}]
+$pin_buffer setPlacementStatus PLACED
+set port_net [$port getNet]
+set buffered [odb::dbNet_create $block gate_ready_buffered]
+foreach term [$port_net getITerms] {
+  $term disconnect
+  $term connect $buffered
+}
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm Y] connect $buffered
+set_dont_touch [get_cells gate_ready_pin_buffer]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

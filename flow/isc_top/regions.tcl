@@ -18,6 +18,7 @@ proc fence {block dbu name pattern box} {
     }
   }
   puts [format "Region %s: %d cells in (%.1f, %.1f) to (%.1f, %.1f)" $name $count $x0 $y0 $x1 $y1]
+  return $group
 }
 
 lassign $column_box column_x0 - column_x1 -
@@ -36,5 +37,45 @@ fence $block $dbu axi {^(u_axi_lite_slave|u_control_regs)/} \
 # Decision queue at the east end of the spine, beside the gate_ pins
 # gate_ready enables every queue register in the cycle it arrives, after a 330 ps input budget,
 # so the queue and its output register are kept within 160 um of the pins.
-fence $block $dbu queue {^u_decision/(store_|gate_)} \
-  [list [expr {$die_width - $edge - 160}] [expr {$south_y + $lane_height}] [expr {$die_width - $edge}] $north_y]
+set queue [fence $block $dbu queue {^u_decision/(store_|gate_)} \
+  [list [expr {$die_width - $edge - 160}] [expr {$south_y + $lane_height}] [expr {$die_width - $edge}] $north_y]]
+
+# The logic between gate_ready and the queue registers joins them
+# Left free, global placement put it with the rest of u_decision, some 170 um west of the pin
+# (run 16's clock-tree trial: -108.9 ps at SS on gate_ready -> gate_time[26], 75 ps of it in
+# the wire from the pin). Every combinational cell of u_decision in the port's fanout, up to
+# the registers, goes into the queue's fence.
+proc forward_logic {net prefix} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || ![string match $prefix $name] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      dict set seen $name 1
+      lappend found $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set cone [forward_logic [[$block findBTerm gate_ready] getNet] u_decision/*]
+foreach inst $cone {
+  if {[$inst getGroup] eq "NULL"} {
+    $queue addInst $inst
+  }
+}
+puts "Region queue: [llength $cone] cells of the gate_ready fanout added"
