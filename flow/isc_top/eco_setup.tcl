@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] displacement.tcl]
 
+# Setup repair before the hold repair
+# The top is not repaired after global routing (DPL-0036 on buffers inside the lanes), so its
+# routed wires are first timed here. On run 17's trial the lane result selection lost 80 ps from
+# the trees (-30.8 ps) to global routing (-109.9 ps at SS on u_result_collect/sel_score).
+set ::eco_setup 1
+
 # Rename each net that shares an instance's name
 # The stitch names a lockup latch and its output net alike (scan_lockup_15), and a SPEF reader
 # then takes the net's nodes for the latch's pins and annotates the net only in part.

@@ -27,15 +27,75 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [$inst getLocation]
+}
 
 # Repair hold, then legalize the new buffers among the routed cells
 remove_fillers
 global_route -start_incremental
+# Where the level's PRE_ECO_TCL asks for it (::eco_setup), setup first
+if {[info exists ::eco_setup] && $::eco_setup} {
+  report_worst_slack -max
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved, and route them again
+# A new or moved cell can also take the access points of a neighbour's pins, and the router then
+# stops (DRT-1231 on a register's D pin beside two new hold buffers, lane run of this pass). So the
+# nets of every cell within 2 um of a new or moved cell lose their wires too.
+proc changed_cells {block placed_before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+proc neighbour_nets {block cells reach} {
+  # Bin every cell by a grid of 10 um, then look at the bins around each changed cell
+  set bin 10000
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend grid "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+  }
+  set nets [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $grid "$bx,$by"]} {
+          continue
+        }
+        foreach other [dict get $grid "$bx,$by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+            continue
+          }
+          foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+set changed [changed_cells $block $placed_before]
 set rerouted 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -47,7 +107,15 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "ECO: $rerouted routed nets lose their wires"
+set neighbours 0
+foreach net [neighbour_nets $block $changed 2000] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr neighbours
+  }
+}
+puts "ECO: [llength $changed] new or moved cells; $rerouted routed nets whose pins changed and\
+  $neighbours more beside them lose their wires"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1 {*}[expr {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] ?
