@@ -71,3 +71,62 @@ channel between the two weight SRAMs, where the ``clk_weight`` tree buffer and a
 hold buffers are placed. The rest of the lane stays under 2.2 mV (0.31%). The lane grid feeds
 the channel's rails only from the M5 straps at a 5.4 um pitch. A denser M5 pitch over the
 channel mouths is the next lane change.
+
+Lane run 14: M5 straps every 2.7 um
+-----------------------------------
+
+The lane grid's M5 pitch went from 5.4 to 2.7 um (``pdn.tcl``), and the lane was rebuilt from
+its floorplan with every other file unchanged. A listing of the VDD shapes around the peak had
+shown why the channel's rails dropped: the rows between the weight SRAMs' halos run from
+x 20.9 to 28.8 um, only the M5 strap at x 24.2 um crosses them, and each rail runs 4.6 um on
+M1 and M2 from that strap to the ``clk_weight`` tree buffers at the row's end.
+
+The hold ECO of this run stopped in detailed routing:
+
+::
+
+   [ERROR DRT-1231] Pin u_mac_array/g_pixel\[0\].g_channel\[2\].u_mac/drain\[13\]$_DFF_P_/D
+   does not have access point
+
+The register had not been touched; two new hold buffers beside it had taken its access points.
+The ECO now also drops the wires of every net on a cell within 2 um of a new or moved cell
+(172 cells, 138 nets with changed pins and 6,152 beside them), and routed to no violation.
+
+Whole sign-off run (``signoff run signoff/isc_lane.toml``, lane run 14):
+
+=========================================  ===================  ===================
+Lane, sign-off                             Run 13               Run 14
+=========================================  ===================  ===================
+Static IR drop, VDD / VSS (limit 0.5%)     0.579% / 0.664%      0.239% / 0.21%
+Setup WNS, func at SS                      +21.7 ps             +22.8 ps
+Hold WNS, func at FF                       +3.0 ps              +3.7 ps
+Setup WNS, shift at SS                     met                  -18.7 ps (26 endpoints)
+Slew over Liberty's 320 ps                 none                 23 pins at SS, 31 at FF
+Power                                      20.0 mW              20.0 mW
+=========================================  ===================  ===================
+
+Both new misses sit on the scan enable. ``scan_en`` reaches its 3,153 SE pins through a chain
+of about 20 wire and slew buffers (2.1 ns at SS), which the placement repair strung along the
+net's Steiner tree, as no fanout limit applies. The flow constraints time ``scan_en`` over six
+core cycles behind the functional input budget (458 ps), while the shift mode gives it 55% of
+its 5 ns period (2,750 ps): the chain met the first and missed the second. The slews are on the
+SE pins at the end of the longest branches (342.4 ps at SS on the ``u_mac_array`` accumulator
+registers).
+
+Lane run 15: slew, setup and hold in the ECO
+---------------------------------------------
+
+Lane run 15 is run 14's routed database with a larger ECO. The lane's ``PRE_ECO_TCL``
+(``eco_setup.tcl``) asks for a slew and capacitance repair with a 15% margin and for a setup
+repair before the hold repair, and times ``scan_en`` with the shift budget plus 200 ps. With
+2,750 ps the ECO found no setup violation, so the flow's extraction reads the chain at least
+18.7 ps faster than sign-off's; the 200 ps, about a tenth of the chain, covers that as the
+slew margin covers the 7% by which sign-off's slews exceeded the flow's. The ECO repaired six
+nets for slew, took ``scan_en`` to the SE pins from -15.2 ps to +20.5 ps at SS in its own
+timing (one cell resized), added 91 hold buffers and routed again to no violation.
+
+Whole sign-off run on lane run 15: SIGNOFF PASS, 27 passed (frozen, antenna, rebuilt, levels,
+goals, faults and record not applicable). Setup +20.5 ps at SS and hold +3.6 ps at FF in
+``func``; setup +37.8 ps at SS in ``shift``; no slew, capacitance or fanout miss; static IR drop
+0.240% on VDD; 20.0 mW; clock skew 45.3 ps; 32,881 placed cells, 55.36% utilization. The
+figures are in runs/signoff.csv.

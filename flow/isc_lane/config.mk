@@ -66,6 +66,7 @@ export ISC_FLOW_SDC = $(PROJECT_DIR)/constraints/isc_lane/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
 export HOLD_SLACK_MARGIN = 10
+export PRE_ECO_TCL = $(LANE_FLOW_DIR)/eco_setup.tcl
 
 # Routing and finish
 # Static drop is analysed by the sign-off run from the bumps, not by the flow's final report.

@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] displacement.tcl]
 # routed wires are first timed here. On run 17's trial the lane result selection lost 80 ps from
 # the trees (-30.8 ps) to global routing (-109.9 ps at SS on u_result_collect/sel_score).
 set ::eco_setup 1
+# Sizing moves only: a move that buffers builds its tree from global routes, which a routed
+# database read afresh does not have (RSZ-0074 on 'load_slew5640/Y' in run 18's first ECO).
+set ::eco_setup_sequence "sizeup,swap,vt_swap"
 
 # Rename each net that shares an instance's name
 # The stitch names a lockup latch and its output net alike (scan_lockup_15), and a SPEF reader

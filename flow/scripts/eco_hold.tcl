@@ -11,6 +11,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route_extracted.spef
 }
+# Inputs that the level's PRE_ECO_TCL times with another budget (::eco_input_max, port and
+# delay in ps), counted from the mean clock arrival as in the SDC
+if {[info exists ::eco_input_max]} {
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  dict for {port delay} $::eco_input_max {
+    set_input_delay -max $delay {*}[at_mean_arrival clk] [get_ports $port]
+    puts "ECO: $port timed with an input delay of $delay ps"
+  }
+}
 report_worst_slack -min
 report_tns -min
 
@@ -35,10 +45,18 @@ foreach inst [$block getInsts] {
 # Repair hold, then legalize the new buffers among the routed cells
 remove_fillers
 global_route -start_incremental
-# Where the level's PRE_ECO_TCL asks for it (::eco_setup), setup first
+# Where the level's PRE_ECO_TCL asks for them, slew and capacitance (::eco_design), then setup
+# (::eco_setup), ahead of hold
+# Sign-off reads slews up to 7% above the flow's on the same wires (lane run 14: 342.4 ps against
+# 320 ps where the flow saw 4 nets over), so the repair keeps a margin.
+if {[info exists ::eco_design] && $::eco_design} {
+  repair_design -slew_margin 15 -cap_margin 15 -verbose
+}
 if {[info exists ::eco_setup] && $::eco_setup} {
   report_worst_slack -max
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  # A level can keep the repair to some moves (::eco_setup_sequence)
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}[expr {
+    [info exists ::eco_setup_sequence] ? [list -sequence $::eco_setup_sequence] : {}}]
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement

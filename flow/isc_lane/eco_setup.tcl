@@ -1,0 +1,17 @@
+# Lane before the ECO on the routed database
+
+# Slew and setup repair before the hold repair
+# The lane rebuilt with M5 straps every 2.7 um (lane run 14) reached sign-off with 23 scan-enable
+# pins over the 320 ps slew limit at SS (342.4 ps on u_mac_array accumulator SE pins) and shift
+# setup at -18.7 ps at SS from scan_en to 26 SE pins. Both are repaired on the routed wires here.
+set ::eco_design 1
+set ::eco_setup 1
+
+# scan_en with the shift mode's budget
+# The flow SDC times scan_en over six core cycles (5 ns) behind the functional input budget of
+# 458 ps, while the shift mode gives it 55% of the 5 ns shift period (2,750 ps). The scan enable
+# buffer chain (some 20 buffers deep, 2.1 ns) met the first and missed the second, so the ECO
+# times scan_en with the shift budget. The flow's extraction read that chain fast enough even
+# then (no setup violation in the ECO with 2,750 ps), so the budget carries 200 ps more, about
+# a tenth of the chain, as the slews above carry 15%.
+set ::eco_input_max {scan_en 2950}
