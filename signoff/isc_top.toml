@@ -43,6 +43,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch on s_axi_aclk between a chain's s_axi_aclk flops and its clk flops, added by the stitch"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "AXI4-Lite port: the registers are 32-bit words, so the two byte-address bits select nothing, and awprot and arprot are ignored (interface, AXI port)"
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     puts $out [svg_text $x $y "[$inst getName] [$inst getOrient]"]
     continue
   }
-  if {[$master getType] in {CORE_WELLTAP ENDCAP} || [string match TAPCELL* [$master getName]]} {
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match TAPCELL* [$master getName]]} {
     continue
   }
   switch -glob [$inst getName] {

@@ -52,6 +52,11 @@ foreach term [$port_net getITerms] {
 }
 [$pin_buffer findITerm A] connect $port_net
 [$pin_buffer findITerm Y] connect $buffered
+# Its supply pins are tied here, before it is kept from the repairs: global_connect does not
+# connect a dont_touch cell (ODB-0369), which left them on no net in run 19 (sign-off grid item,
+# and no IR drop analysis at the top).
+[$pin_buffer findITerm VDD] connect [$block findNet VDD]
+[$pin_buffer findITerm VSS] connect [$block findNet VSS]
 set_dont_touch [get_cells gate_ready_pin_buffer]
 estimate_parasitics -placement
 
