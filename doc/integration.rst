@@ -18,14 +18,14 @@ be a link to a larger disk.
 Target                      Result
 ==========================  =========================================================
 ``make lane-place``         the placed lane, with scan flops and two stitched chains
-``make lane-final``         the routed lane after its hold ECO, with its netlist, SPEF
-                            and GDS
+``make lane-final``         the routed lane after its ECO (slew, setup, hold), with its
+                            netlist, SPEF and GDS
 ``make lane-abstract``      lane LEF, GDS and Liberty (slow, fast and typical) in
                             ``build/isc_lane/abstract/``, each Liberty view written in
                             a run of its own corner from the routed lane
 ``make top-place``          the placed top with eight lanes
-``make top-final``          the routed top after its hold ECO, with the lanes' GDS
-                            merged into its own
+``make top-final``          the routed top after its ECO (setup by sizing, hold), with
+                            the lanes' GDS merged into its own
 ``make signoff``            both levels to GDS, the ``signoff`` command on each, then
                             the project's own checks (``scripts/signoff_all.sh``)
 ``make test``               the test suite that continuous integration runs

@@ -32,9 +32,16 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  O
 12   drain select registered in      placed     +26.6     0         +9.0       n/a       n/a  3,858.3    29,630
      post-processing
 13   clock tree, routing, hold ECO   GDS        +21.7     0         +3.0       0         0    4,220.8    32,999
+14   M5 straps every 2.7 um; ECO     GDS        +22.8     0         +3.7       0         0    4,210.0    32,868
+     reroutes the nets beside its
+     cells
+15   ECO: slew, setup (scan_en on    GDS        +20.5     0         +3.6       0         0    4,212.7    32,881
+     its shift budget), then hold
 ===  ==============================  =========  ========  ========  =========  ========  ===  =========  ======
 
-Run 13 is the current lane (runs/isc_lane_route.rst), run 12's placement taken to GDS. Runs 1 to 9 are at ``OC_WIDTH`` 8 unless stated. The records
+Run 15 is the current lane, and passes its whole sign-off run; run 14 missed it on shift setup
+(-18.7 ps) and scan-enable slew (runs/isc_lane_route.rst for runs 13 to 15). Runs 14 and 15 take
+area and cells from the sign-off run. Runs 1 to 9 are at ``OC_WIDTH`` 8 unless stated. The records
 give the details: the synthesis record for runs 1, 7, 8 and 9, the scan record for run 3, the
 scan enable record for runs 4 and 5, and the placement record for runs 10 and 11. Runs 5 and
 6 differ by the floorplan's tap estimate (a 0.27 um lower core) and by the driving cell that
@@ -70,10 +77,25 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      trees, lanes on the track grid  route                                        30 extra
 14   spine at 50% of the tracks      global     -161.1    -37,189.3    -82.0      0 after   164  4,519.9    30,289
      (42.39 um)                      route                                        6 extra
+15   trunks' double width on M6      detailed   n/a       n/a          n/a        n/a       n/a  n/a        n/a
+     and M7 only (trial)             route
+16   run 14 from the trees with      detailed   -163.8    -23,863.9    -170.8     0 after   0    n/a        n/a
+     run 15's trunk rule; ECO        route                                        6 extra
+     stopped (DRT-1231)
+17   far leaves on their own         global     -109.9    -6,832.6     -48.1      0 after   n/a  n/a        n/a
+     branch, gate_ready fence and    route                                        6 extra
+     pin buffer (trial)
+18   run 17's fixes, lane run 14;    detailed   -96.0     -13,040.5    -54.2      0 after   0    n/a        n/a
+     ECO killed (out of memory)      route                                        9 extra
+19   lane run 15, setup and hold     GDS        -63.1     -669.0       -15.9      0 after   0    4,664.3    31,749
+     ECO                                                                          7 extra
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 The records give the details: runs/isc_top_placeholder.rst for runs 1 to 3,
 runs/isc_top_queue.rst for runs 4 to 8 and runs/isc_top_place.rst for runs 9 to 11 and runs/isc_top_rtlfix.rst for runs 11 and 12.
-runs/isc_top_route.rst records runs 13 and 14. Their global routing figures come from the
+runs/isc_top_route.rst records runs 13 to 15, runs/isc_top_final.rst runs 16 to 19. Runs 16 to
+18 give their global routing figures, run 19 its sign-off run's (setup at SS and hold at FF,
+functional mode). Run 16's DRC figure is its detailed router's; its ECO stopped before a
+final database. Their global routing figures come from the
 router's parasitics, hold at FF. Run 14's DRC count is the detailed router's after 15 of its
 iterations, when this pass ended with the router still running.

@@ -9,66 +9,74 @@ AXI4-Lite on a 2:1 clock. The design targets ASAP7 at 1.2 GHz: one hardened lane
 partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 (`isc_top`), 80 SRAMs in all.
 
-![Routed lane: ten SRAMs in facing pairs along the south edge, the MAC array and post-processing above them](runs/isc_lane_final.png)
+![Routed lane (lane run 13, before the denser M5 straps): ten SRAMs in facing pairs along the south edge, the MAC array and post-processing above them](runs/isc_lane_final.png)
 
-![Placed top: eight lanes in two rows, the spine between them and the PLL keep-out in the control column](runs/isc_top_place.png)
+![Routed top (run 19): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
-**Status: not signed off.** The lane is finished for this pass: it is routed on M2 to M6, hold is
-repaired by an ECO on the routed database, its GDS is written, and its whole
-`signoff run` ends OPEN with IR drop as its only miss. The top is placed with
-sixteen scan chains, its clock trees are built and balanced against the lanes,
-and it is globally routed with no overflow, but its detailed routing did not
-finish in this pass, so it has no GDS, no whole sign-off run and no flat timing
-yet. Timing figures of the top come from global routing, so they are estimates.
+**Status: not signed off.** The lane passes its whole `signoff run` (SIGNOFF PASS, lane run 15).
+The top is built to GDS with sixteen scan chains, clock trees balanced against the lanes,
+detailed routing with no violation and a setup and hold ECO on the routed database (run 19);
+its whole `signoff run` completed in both modes at SS, TT and FF and is not signed off: setup and hold misses in the hub and on the scan enable, slew on hub nets, a buffer whose supply pins were left on no net (so no IR drop analysis), the lanes' rewired scan inputs in the equivalence checks, and 38 DRC markers on the clock trunks' double-width M6. Each stands in signoff/pending with its figure.
 
 ## Targets and results
 
-Lane figures are from its whole sign-off run on commit `2d87acd`. Top figures
-are from run 14 on commit `2d87acd`, at global routing.
+Lane figures are from the whole sign-off run of lane run 15 on commit `019f0cb`. Top figures
+are from run 19 on commit `019f0cb` (its whole sign-off run and flat timing with lane run 15).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 1.2 GHz (833.3 ps) | setup +21.7 ps at SS, hold +3.0 ps at FF, routed, both modes | lane sign-off run, runs/signoff.csv, runs/isc_lane_route.rst |
-| Core clock, top | 1.2 GHz (833.3 ps) | setup -161.1 ps at SS (711 endpoints), hold -82.0 ps at FF, at global routing | runs/isc_top_route.rst |
-| Flat timing across both levels | no failing path | lane alone passes; the top is not routed yet | scripts/flat_timing.sh |
+| Core clock, lane | 1.2 GHz (833.3 ps) | setup +20.5 ps at SS, hold +3.6 ps at FF (func); setup +37.8 ps at SS (shift) | lane run 15 sign-off, runs/signoff.csv |
+| Core clock, top | 1.2 GHz (833.3 ps) | func: setup -63.1 ps at SS (53 endpoints, result selection), hold -15.9 ps at FF (179 endpoints, lane result captures); shift: setup -2,033 ps at SS on `scan_en` (open) | top run 19, runs/isc_top_final.rst |
+| Flat timing across both levels | no failing path | all eight lanes, flat with both levels' SPEF: func setup -63.1 ps at SS, hold -13.4 ps at FF; shift setup -2,136.8 ps at SS on `scan_en` (open) | scripts/flat_timing.sh |
 | Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload` |
 | Decision after the lane's result | 6 cycles | 6 far lanes, 5 near lanes (assertion) | bench `+test=lanes` |
 | Sustained cell interval | 5,920 cycles | 5,595 | bench `+test=workload` |
-| Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 32,999 routed (taps and fill aside) | lane sign-off run, scripts/check_slvt.tcl |
-| Top own cells (planned 15,000) | 30,000 | 23,074 synthesized, 30,289 at global routing (taps aside) | runs/isc_top_route.rst |
-| Lane utilization | 54% | 55.4% routed, 53.6% placed | scripts/check_lane_floorplan.tcl on the final lane |
+| Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 32,881 placed and routed (taps and fill aside) | lane run 15 sign-off, scripts/check_slvt.tcl |
+| Top own cells (planned 15,000) | 30,000 | 23,074 synthesized, 31,749 routed (taps and fill aside) | top run 19 |
+| Lane utilization | 54% | 55.4% routed (lane run 15), 53.6% placed | lane sign-off, scripts/check_lane_floorplan.tcl |
 | Plain channels | 12 um | 11.99 um between lanes, 11.79 um beside the keep-out | `make top-check` |
-| SLVT share | 35% a level | lane 24.6% (final), top 12.7% (global routing) | scripts/check_slvt.tcl |
-| Line and branch coverage | 90% | lane 100% / 100%, top 99.75% / 99.32% | runs/rtl_freeze.rst |
+| SLVT share | 35% a level | lane 24.6% (run 15, final); top 12.5% (run 19, final) | scripts/check_slvt.tcl |
+| Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs (lane run 15, top run 19), runs/rtl_freeze.rst |
 | Mutants caught | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | runs/bench_mutants.rst |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.579% VDD, 0.664% VSS (open); top not run | lane sign-off run |
-| Scan chains | every chain shifts | lane 2 x 1,576 flops on the final netlist; top 16 chains of 1,908 to 2,039 flops (each through one lane chain) on the globally routed netlist | scripts/sim_scan_shift.sh |
-| DRC, LVS (metal trace) | clean | lane clean (antennas not judged: the kit has no antenna rules); top not routed | lane sign-off run |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.240% VDD (run 15); top not analysed in run 19 (a buffer's supply pins on no net; fixed in the flow at `780b6c7`, not yet run) | sign-off runs |
+| Power | none set | lane 20.0 mW; top 177.9 mW, of which the eight lanes 160.0 mW (run 19) | sign-off runs |
+| Scan chains | every chain shifts | lane 2 x 1,576 flops; top 16 chains of 1,908 to 2,039 flops (each through one lane chain) all shift on the final netlists (top run 19 with lane run 15) | scripts/sim_scan_shift.sh |
+| DRC, LVS (metal trace) | clean | lane clean (antennas not judged: the kit has no antenna rules); top: no router violation, LVS metal trace clean, 38 markers of M6.W.3 (an M6 width an even multiple of the minimum, on the trunks' double-width rule; open) (run 19) | sign-off runs |
 
 ## What is closed and what is open
 
-Closed in this pass, at the lane: the clock tree from its pin with the SRAM
-gates balanced by the tree builder, routing with no overflow and no DRC marker,
-the hold ECO on extracted parasitics, the GDS, the abstract (LEF, GDS, and
-Liberty written one corner per run from constraints without a driving cell),
-and a whole sign-off run in both modes at SS and FF whose only miss is IR drop.
-At the top: sixteen scan chains, each threading one lane chain, with a lockup
-latch behind the `s_axi_aclk` flops; the clock trees, with the register tree
-delayed to meet the lanes' registers and `aclk` balanced against the registers
-it exchanges data with; the lanes on the track grid; a spine tall enough to
-route. The RTL is frozen. Own scripts
-for the scan shift, flat timing with clock skew and slew, routed layers and
+Closed at the lane: the clock tree from its pin, routing with no overflow and no DRC marker,
+the ECO on the routed database (slew, setup with `scan_en` on its shift budget, hold), the GDS,
+the abstract (LEF, GDS, and Liberty written one corner per run from constraints without a
+driving cell), and a whole sign-off run in both modes at SS, TT and FF that passes. The lane's
+IR drop is closed by M5 straps every 2.7 um (0.579% before, 0.240% after).
+
+At the top: sixteen scan chains, each threading one lane chain, with a lockup latch behind the
+`s_axi_aclk` flops; the clock trees, with the register tree delayed to meet the lanes'
+registers, `aclk` balanced against the registers it exchanges data with, and far leaves given
+a branch of their own (the top's register arrivals spread 118.9 ps at SS in flat timing of run 19, against about 290 ps in run 16); the
+`gate_ready` logic beside its pins; the trunks' double width kept to M6 and M7, with which the
+router converges (no violation after six passes); the ECO on the routed database. The RTL is
+frozen. Own scripts for the scan shift, flat timing with clock skew and slew, routed layers and
 keep-out, and SLVT share exist, and each was seen to fail on a bad input.
 
-Open, each listed in signoff/pending with its figure: the top's detailed
-routing (164 violations after 15 iterations, most of them Rect Only on the
-clock trunks, where their double-width rule meets a via on M2 to M5; the flow
-now keeps double width to M6 and M7, which cleared them in a trial's first
-routing pass), and so its GDS, whole sign-off run, flat timing and power; the top's clock skew (its register tree spreads over about
-290 ps at SS) and the setup misses on the lanes' result captures; the lane's IR
-drop at the mouth of the weight SRAMs' channel; the rebudget of the lane ports
-from flat timing; the review finding S4 on the gate and row-ready output
+Open, each listed in signoff/pending with its figure: at the top (run 19), setup in the result selection
+(-63.1 ps at SS) and hold on the lanes' result captures (-15.9 ps at FF), which the ECO's
+sizing-only setup repair and its second routing left; slew on 58 hub pins (465.5 ps at SS
+against 320 ps); the scan enable, which reaches the SE pins through chains of slew buffers at
+both levels and misses the shift period by 2.0 ns at SS (no fanout limit applies, so the
+repairs chain buffers rather than build a tree); the `gate_ready` pin buffer's supply pins,
+left on no net (fixed in the flow, not yet run), and so the top's IR drop; the lanes' scan
+inputs, rewired by the stitch, in the equivalence checks, and a register that synthesis took
+as a constant (`compare_class[1][2]`) in the RTL check; 38 DRC markers of M6.W.3 on the clock trunks, whose double width on M6 is an even multiple of the minimum. Across both levels: the lanes' clock
+arrivals differ by up to 144 ps between lanes at SS (195.1 ps over all clk registers), the
+rebudget of the lane ports, and the review finding S4 on the gate and row-ready output
 budgets.
+
+The next pass builds a scan enable tree at both levels (a fanout limit in the flow
+constraints), gives the top's ECO a slew repair and a second round, balances the lanes' clock
+pins, gives the trunks an M6 width that the deck accepts, and runs the top from its clock
+trees with the supply fix.
 
 ## RTL freeze and frozen outlines
 
@@ -78,8 +86,8 @@ a reason from a report, a review finding or a failing test, named in its commit
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
-| lane | 231.660 x 94.230 | 227.340 x 89.910 | 55.4% (cells and SRAMs, routed, after the ECO) |
-| top | 1133.514 x 235.170 | 1129.194 x 230.850 | 68.8% at global routing (cells, taps and lanes over the core) |
+| lane | 231.660 x 94.230 | 227.340 x 89.910 | 55.4% (cells and SRAMs, routed, lane run 15) |
+| top | 1133.514 x 235.170 | 1129.194 x 230.850 | 68.9% routed (sign-off run of run 19; cells, taps and lanes over the core) |
 
 ## Layout
 
@@ -107,7 +115,7 @@ signed off.
 ## Use
 
     make test            # the suite that CI runs (.ci/run calls it)
-    make lane-final      # the lane to GDS: tree, routing, hold ECO, finish
+    make lane-final      # the lane to GDS: tree, routing, ECO, finish
     make lane-abstract   # the lane's LEF, GDS and Liberty for the top
     make top-final       # the top to GDS with the lanes merged in
     make signoff         # both levels to GDS, signoff on each, then the own checks
