@@ -167,7 +167,12 @@ arrivals at ports within the clocks item's bounds. One line per class of miss:
 - electrical, slew up to 465.5 ps at SS on 58 hub pins (limit 320 ps): long hub nets routed
   again by the ECO; the top's ECO has no slew repair.
 - grid and ir: ``gate_ready_pin_buffer``'s supply pins on no net, since ``global_connect``
-  skips a dont_touch cell (ODB-0369), so the top's IR drop was not analysed.
+  skips a dont_touch cell (ODB-0369), so the top's IR drop was not analysed. As a probe, not a
+  sign-off result, the two pins were connected by script on a copy of the final database
+  (which ODB-0369 also refused until the cell's dont_touch was cleared), and
+  ``signoff run --only ir`` read 1.66% on VDD and 1.84% on VSS against 2.5%, both at a clock
+  branch buffer in the spine at (527.4, 109.9), with the supply fed at the 330 and 328 bump pins
+  on M9.
 - structure: ten AXI inputs unread (byte-address bits and ``awprot``/``arprot``), which the
   interface ignores; listed under [[allow]] since.
 - drc: 38 markers of M6.W.3 (an M6 width may not be an even multiple of the minimum) on the

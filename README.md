@@ -38,7 +38,7 @@ are from run 19 on commit `019f0cb` (its whole sign-off run and flat timing with
 | SLVT share | 35% a level | lane 24.6% (run 15, final); top 12.5% (run 19, final) | scripts/check_slvt.tcl |
 | Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs (lane run 15, top run 19), runs/rtl_freeze.rst |
 | Mutants caught | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | runs/bench_mutants.rst |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.240% VDD (run 15); top not analysed in run 19 (a buffer's supply pins on no net; fixed in the flow at `780b6c7`, not yet run) | sign-off runs |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.240% VDD (run 15); top not analysed in run 19 (a buffer's supply pins on no net; fixed in the flow at `780b6c7`, not yet run); a probe on a copy of run 19 with those pins connected by script read 1.66% VDD, 1.84% VSS | sign-off runs |
 | Power | none set | lane 20.0 mW; top 177.9 mW, of which the eight lanes 160.0 mW (run 19) | sign-off runs |
 | Scan chains | every chain shifts | lane 2 x 1,576 flops; top 16 chains of 1,908 to 2,039 flops (each through one lane chain) all shift on the final netlists (top run 19 with lane run 15) | scripts/sim_scan_shift.sh |
 | DRC, LVS (metal trace) | clean | lane clean (antennas not judged: the kit has no antenna rules); top: no router violation, LVS metal trace clean, 38 markers of M6.W.3 (an M6 width an even multiple of the minimum, on the trunks' double-width rule; open) (run 19) | sign-off runs |
