@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# frozen outline: 231.66 x 94.23 um, sized for 54% utilization of cells, taps and SRAMs over the core
+[[goal]]
+figure = "die_area_um2"
+max = 21830

@@ -73,3 +73,8 @@ max = 32006
 [[goal]]
 figure = "bench_interval_cycles"
 max = 5920
+
+# frozen outline: 1133.514 x 235.17 um, from the lane outline, the 12 um channels, the control column and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 266569

@@ -33,15 +33,15 @@ sdc = ["constraints/isc_top/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched on the placed database"
+reason = "scan flops are swapped in and stitched on the placed database, between each lane's scan_out and the top's scan_out port"
 
 # every port is driven by a BUFx4 and loads 4 fF at the chip level
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch on s_axi_aclk between a chain's s_axi_aclk flops and its clk flops, added by the stitch"
+reason = "lockup latch on clk between a chain's clk flops and its s_axi_aclk flops, added by the stitch"
 
 [[allow]]
 what = "unread_input"

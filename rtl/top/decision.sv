@@ -72,7 +72,7 @@ module decision (
   logic             compare_valid;
   logic [7:0]       compare_below;
   logic [1:0][15:0] compare_score;
-  logic [1:0][2:0]  compare_class;
+  logic [1:0][1:0]  compare_class;
   logic [15:0]      compare_event;
   logic [31:0]      compare_time;
   logic             compare_malformed;
@@ -89,7 +89,8 @@ module decision (
     if (sel_valid) begin
       compare_below <= below;
       compare_score <= quad_score;
-      compare_class <= quad_class;
+      compare_class[0] <= quad_class[0][1:0];
+      compare_class[1] <= quad_class[1][1:0];
       compare_event <= sel_event;
       compare_time <= sel_time;
       compare_malformed <= sel_malformed;
@@ -101,11 +102,12 @@ module decision (
   logic [2:0] final_bin;
   logic [1:0] final_reason;
 
+  // Restore the class's upper bit, which is the half that it came from
   always_comb begin
     if ($signed(compare_score[1]) > $signed(compare_score[0]))
-      final_bin = compare_class[1];
+      final_bin = {1'b1, compare_class[1]};
     else
-      final_bin = compare_class[0];
+      final_bin = {1'b0, compare_class[0]};
 
     if (compare_malformed)
       final_reason = ReasonMalformed;

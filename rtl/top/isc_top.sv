@@ -241,7 +241,7 @@ module isc_top (
     .lane_idle  (lane_idle[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[1:0]),
     .scan_out   (lane_scan_out[0])
   );
 
@@ -263,7 +263,7 @@ module isc_top (
     .lane_idle  (lane_idle[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[3:2]),
     .scan_out   (lane_scan_out[1])
   );
 
@@ -285,7 +285,7 @@ module isc_top (
     .lane_idle  (lane_idle[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[5:4]),
     .scan_out   (lane_scan_out[2])
   );
 
@@ -307,7 +307,7 @@ module isc_top (
     .lane_idle  (lane_idle[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[7:6]),
     .scan_out   (lane_scan_out[3])
   );
 
@@ -329,7 +329,7 @@ module isc_top (
     .lane_idle  (lane_idle[4]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[9:8]),
     .scan_out   (lane_scan_out[4])
   );
 
@@ -351,7 +351,7 @@ module isc_top (
     .lane_idle  (lane_idle[5]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[11:10]),
     .scan_out   (lane_scan_out[5])
   );
 
@@ -373,7 +373,7 @@ module isc_top (
     .lane_idle  (lane_idle[6]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[13:12]),
     .scan_out   (lane_scan_out[6])
   );
 
@@ -395,7 +395,7 @@ module isc_top (
     .lane_idle  (lane_idle[7]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (2'b00),
+    .scan_in    (scan_in[15:14]),
     .scan_out   (lane_scan_out[7])
   );
   // Collect results and decide
@@ -528,8 +528,10 @@ module isc_top (
     .cfg_data        (cfg_data)
   );
 
-  // Tie scan_out until the chains are stitched on the netlist
-  assign scan_out = 16'd0;
+  // Pass each lane chain to its scan_out
+  // The stitch puts the top's own flops between a lane's scan_out and the port, so every lane pin
+  // keeps the driver that it has here.
+  assign scan_out = lane_scan_out;
 
   // Check the result latency
   // A watch starts when the lane holding the oldest pending cell raises res_valid with the queue empty

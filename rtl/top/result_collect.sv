@@ -185,6 +185,22 @@ module result_collect (
     end
   end
 
+  // Offer the near scores already masked
+  // A near score is masked beside its capture register in the cycle before it is due, with the
+  // value that the capture register loads on the same edge. The select then ORs registered values
+  // only, and due does not fan out along the spine to every score bit (run 19, -63.1 ps at SS
+  // from due[2] to sel_score[124]).
+  logic [3:0][127:0] offer_score;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (capture[near_lane(n)])
+        offer_score[n] <= {128{due_next[near_lane(n)]}} & res_score[near_lane(n)];
+      else
+        offer_score[n] <= {128{due_next[near_lane(n)]}} & capture_score[near_lane(n)];
+    end
+  end
+
   // Pass only the result that is next due
   logic [127:0] pick_score;
   logic [15:0]  pick_event;
@@ -195,7 +211,7 @@ module result_collect (
   always_comb begin
     pick_score = '0;
     for (int n = 0; n < 4; n++) begin
-      pick_score = pick_score | ({128{due[near_lane(n)]}} & capture_score[near_lane(n)]);
+      pick_score = pick_score | offer_score[n];
     end
     for (int f = 0; f < 4; f++) begin
       pick_score = pick_score | repeat_score[f];
