@@ -48,7 +48,8 @@ $(lane_stamps)/floorplan.done: $(lane_stamps)/floorplan.hash
 	touch $@
 
 # Lane global placement, timing driven, then the scan chains
-$(eval $(call stage,isc_lane,global_place,floorplan,place,@POST_GLOBAL_PLACE_TCL,$(lane_results)/3_3_place_gp.odb))
+$(eval $(call stage,isc_lane,global_place,floorplan,place,@POST_GLOBAL_PLACE_TCL \
+  flow/scripts/scan_enable_tree.tcl,$(lane_results)/3_3_place_gp.odb))
 $(lane_stamps)/global_place.done: $(lane_stamps)/global_place.hash
 	$(call orfs,isc_lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@

@@ -38,9 +38,12 @@ proc lane_arrival {corner insertion} {
 # Put a chain of count buffers between net and the given input pins
 proc delay_chain {net loads count prefix} {
   set block [ord::get_db_block]
-  set box [[[lindex $loads 0] getInst] getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  if {!$found} {
+    set box [[[lindex $loads 0] getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
   foreach term $loads {
     $term disconnect
   }
@@ -211,6 +214,36 @@ while {$again} {
 }
 puts "Balance: $rehomed far leaves put on $index new level-$last_level branches, $pruned buffers left\
   without loads removed"
+
+# Balance the lanes' clock pins against each other
+# The tree builder's macro tree reached the lanes' clock pins up to 144 ps apart at SS in run 19
+# (lanes 2 and 6 early, lanes 0 and 4 late), which flat timing saw as skew between the lanes'
+# registers. Every lane but the latest gets a chain ahead of its clock pin, sized at the slow
+# corner to the latest pin's arrival.
+proc pin_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival clk $corner]} {
+    error "balance: no clk arrival at $pin_name at $corner"
+  }
+  sta::time_sta_ui [dict get $arrival clk $corner]
+}
+set lane_names [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "isc_lane" ? [$inst getName] : [continue]}
+}]]
+estimate_parasitics -placement
+set ::latest_lane_pin [tcl::mathfunc::max {*}[lmap name $lane_names {pin_arrival $name/clk slow}]]
+foreach name $lane_names {
+  proc lane_pin_gap_$name {} "expr {\$::latest_lane_pin - \[pin_arrival $name/clk slow\]}"
+  set term [[$block findInst $name] findITerm clk]
+  balance "$name clock pin" [$term getNet] [list $term] ${name}_clk_balance lane_pin_gap_$name
+}
+foreach corner {slow fast} {
+  set times [lmap name $lane_names {pin_arrival $name/clk $corner}]
+  puts [format "Lane clock pins at %s: %.1f to %.1f ps" $corner [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times]]
+}
 
 # Register tree of clk, behind the buffer that drives clk_regs
 proc clk_gap {} {

@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] displacement.tcl]
 # routed wires are first timed here. On run 17's trial the lane result selection lost 80 ps from
 # the trees (-30.8 ps) to global routing (-109.9 ps at SS on u_result_collect/sel_score).
 set ::eco_setup 1
+
+# Slew and capacitance repair first, as in the lane
+# Run 19's ECO had none, and its reroute left 58 hub pins over the 320 ps slew limit at SS.
+set ::eco_design 1
 # Sizing moves only: a move that buffers builds its tree from global routes, which a routed
 # database read afresh does not have (RSZ-0074 on 'load_slew5640/Y' in run 18's first ECO).
 set ::eco_setup_sequence "sizeup,swap,vt_swap"

@@ -1,6 +1,7 @@
 # Top after global placement
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] .. scripts scan_enable_tree.tcl]
 
 # Release the unit fences
 # They steer global placement only. The detailed placer keeps every other cell out of a region,

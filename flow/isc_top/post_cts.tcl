@@ -1,10 +1,12 @@
 # Top after the clock trees
 
-# Double spacing on the trunks, and double width on M6 and M7
+# Double spacing on the trunks, and double width on M7
 # A trunk net drives only the tree's own buffers and inverters, not a register, gate or lane.
 # Double width on M2 to M5 left Rect Only violations wherever a wide trunk met a via: 1,455
-# after the router's first pass, and 183 of the 219 violations left after ten passes.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M2:M7 *2}
+# after the router's first pass, and 183 of the 219 violations left after ten passes. On M6 a
+# width of an even multiple of the minimum breaks M6.W.3 (38 markers in run 19), so M6 keeps
+# the minimum width there and only the spacing is doubled.
+create_ndr -name clock_trunk -width {M7 *2} -spacing {M2:M7 *2}
 set trunks 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {

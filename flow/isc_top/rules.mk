@@ -50,7 +50,8 @@ $(top_stamps)/floorplan.done: $(top_stamps)/floorplan.hash
 
 # Top global placement, timing driven within the unit fences, then the scan chains
 $(eval $(call stage,isc_top,global_place,floorplan,place,@PRE_GLOBAL_PLACE_SKIP_IO_TCL \
-  @POST_GLOBAL_PLACE_TCL flow/isc_top/geometry.tcl flow/isc_top/scan_stitch.tcl,$(top_results)/3_3_place_gp.odb))
+  @POST_GLOBAL_PLACE_TCL flow/isc_top/geometry.tcl flow/isc_top/scan_stitch.tcl \
+  flow/scripts/scan_enable_tree.tcl,$(top_results)/3_3_place_gp.odb))
 $(top_stamps)/global_place.done: $(top_stamps)/global_place.hash
 	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
@@ -92,13 +93,16 @@ $(top_stamps)/detail_route.done: $(top_stamps)/detail_route.hash
 	$(call orfs,isc_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Top setup and hold repair on the routed database, on extracted parasitics
+# Top slew, setup and hold repair on the routed database, on extracted parasitics, in two rounds
 # Its detailed routing runs alone too, and gets the eight threads (run 16's hold ECO took over 20
-# minutes a pass at four).
+# minutes a pass at four). The second round repairs what the first round's routing undid (run 19,
+# one round: 58 pins over the slew limit on hub nets that it routed again).
 $(eval $(call stage,isc_top,eco,detail_route,route,flow/scripts/eco_hold.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl @PRE_ECO_TCL,$(top_results)/5_route.odb))
 $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	$(call top_run,extract_spef.tcl,5_4_extract) EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=5_route_extracted.spef
-	$(call top_run,eco_hold.tcl,5_4_eco) NUM_CORES=$(NUM_CORES)
+	$(call top_run,eco_hold.tcl,5_4_eco) NUM_CORES=$(NUM_CORES) ECO_DB_OUT=5_4_eco.odb
+	$(call top_run,extract_spef.tcl,5_5_extract) EXTRACT_DB=5_4_eco.odb EXTRACT_SPEF=5_4_eco_extracted.spef
+	$(call top_run,eco_hold.tcl,5_5_eco) NUM_CORES=$(NUM_CORES) ECO_DB_IN=5_4_eco.odb ECO_SPEF=5_4_eco_extracted.spef
 	touch $@
 
 # Top finish: final database, netlist and GDS with the lanes merged in

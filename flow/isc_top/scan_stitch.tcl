@@ -96,85 +96,60 @@ foreach chain $order position [lsearch -all $order *] {
   dict set slices $chain $walk
 }
 
-# The s_axi_aclk flops head the chain whose scan_in pin is nearest them, and end in a lockup
-# latch on s_axi_aclk. The latch is transparent while that clock is low, so the first clk flop
-# after it sees the data half a cycle late, whatever the skew between the two trees.
+# The s_axi_aclk flops end the chain whose scan_out pin is nearest them, behind a lockup latch on
+# clk. The latch is transparent while clk is low, so the first s_axi_aclk flop after it sees the
+# data half a cycle late, whatever the skew between the two trees.
 set axi_flops [dict get $flops s_axi_aclk]
 set axi_x [expr {[tcl::mathop::+ 0 {*}[lmap flop $axi_flops {lindex $flop 0}]] / max(1, [llength $axi_flops])}]
 set axi_chain [lindex [lsort -integer -index 1 [lmap chain $order {
-  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
   list $chain [expr {abs([lindex [centre $box] 0] - $axi_x)}]
 }]] 0 0]
 set axi_walk [lsort -integer -index 1 [lsort -integer -index 0 $axi_flops]]
 
-# Connect each chain: scan_in, its flops QN to SI, the lane's chain, and scan_out
-set lane_master [[ord::get_db] findMaster isc_lane]
+# Connect each chain after its lane: the lane's scan_out, the top's flops QN to SI, and scan_out
+# The RTL joins scan_in to the lane and the lane to scan_out, so every lane pin keeps its driver
+# and only the top's own flops and its scan_out ports change here.
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 foreach chain $order {
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$scan_in getName]]
-    $scan_in connect $net
+  set lane [$block findInst [lindex $lanes [expr {$chain / 2}]]]
+  set lane_out [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
+  set net [$lane_out getNet]
+  if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] [$scan_out getName]] < 0} {
+    error "scan stitch: [$lane getName] scan_out\[[expr {$chain % 2}]\] does not drive [$scan_out getName]"
   }
+  $scan_out disconnect
   set length 0
   set latches 0
-  set walk [dict get $slices $chain]
+  foreach flop [dict get $slices $chain] {
+    [[lindex $flop 2] findITerm SI] connect $net
+    set net [signal_net $block [[lindex $flop 2] findITerm QN] "[[lindex $flop 2] getName]_scan"]
+    incr length
+  }
   if {$chain == $axi_chain && [llength $axi_walk] > 0} {
+    set first [lindex $axi_walk 0 2]
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+    set box [$first getBBox]
+    $latch setLocation [$box xMin] [$box yMin]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm CLK] connect [[$block findBTerm clk] getNet]
+    [$latch findITerm D] connect $net
+    set net [odb::dbNet_create $block "scan_lockup_$chain"]
+    [$latch findITerm Q] connect $net
+    incr latches
     foreach flop $axi_walk {
       [[lindex $flop 2] findITerm SI] connect $net
       set net [signal_net $block [[lindex $flop 2] findITerm QN] "[[lindex $flop 2] getName]_scan"]
       incr length
     }
-    set last [lindex $axi_walk end 2]
-    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
-    set box [$last getBBox]
-    $latch setLocation [$box xMin] [$box yMin]
-    $latch setPlacementStatus PLACED
-    [$latch findITerm CLK] connect [[$block findBTerm s_axi_aclk] getNet]
-    [$latch findITerm D] connect $net
-    set net [odb::dbNet_create $block "scan_lockup_$chain"]
-    [$latch findITerm Q] connect $net
-    incr latches
   }
-  foreach flop $walk {
-    [[lindex $flop 2] findITerm SI] connect $net
-    set net [signal_net $block [[lindex $flop 2] findITerm QN] "[[lindex $flop 2] getName]_scan"]
-    incr length
-  }
-
-  # Thread the lane's chain, dropping the tie that held its scan_in in the RTL
-  set lane [$block findInst [lindex $lanes [expr {$chain / 2}]]]
-  set lane_in [$lane findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set tie [$lane_in getNet]
-  $lane_in disconnect
-  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
-    set driver [[lindex [$tie getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $tie
-  }
-  $lane_in connect $net
-  set lane_out [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
-  set net [signal_net $block $lane_out "[$lane getName]_scan_out_[expr {$chain % 2}]"]
-
-  # Drop the tie cell that held scan_out low in the RTL
-  set old [$scan_out getNet]
-  if {$old ne "NULL"} {
-    $scan_out disconnect
-    set drivers [lmap term [$old getITerms] {$term getInst}]
-    if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $drivers 0]
-      odb::dbNet_destroy $old
-    }
-  }
-  if {[llength [$net getITerms]] > 1} {
-    error "scan stitch: [$net getName] at [$lane getName] scan_out has other loads"
+  if {[llength [$net getBTerms]] > 0} {
+    error "scan stitch: [$net getName] before [$scan_out getName] already drives a port"
   }
   $scan_out connect $net
-  puts "Scan stitch: chain $chain has $length top flops, $latches lockup latch, then [$lane getName] chain [expr {$chain % 2}]"
+  puts "Scan stitch: chain $chain runs [$lane getName] chain [expr {$chain % 2}], then $length top flops\
+    and $latches lockup latch"
 }
 
 # Buffer every port now that the scan ports drive and load the chains

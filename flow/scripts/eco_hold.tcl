@@ -1,7 +1,11 @@
 # Hold repair on the routed database
 
+# A level can run a second round on the first one's database (ECO_DB_IN, ECO_SPEF, ECO_DB_OUT)
+set eco_db_in [expr {[info exists ::env(ECO_DB_IN)] ? $::env(ECO_DB_IN) : "5_3_fillcell.odb"}]
+set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_route_extracted.spef"}]
+set eco_db_out [expr {[info exists ::env(ECO_DB_OUT)] ? $::env(ECO_DB_OUT) : "5_route.odb"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $eco_db_in 5_route.sdc
 source_env_var_if_exists PRE_ECO_TCL
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -9,7 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Time on the routed database's parasitics, the same at both corners
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_extracted.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_spef
 }
 # Inputs that the level's PRE_ECO_TCL times with another budget (::eco_input_max, port and
 # delay in ps), counted from the mean clock arrival as in the SDC
@@ -145,4 +149,4 @@ if {![design_is_routed]} {
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_db_out

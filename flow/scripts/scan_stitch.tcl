@@ -97,3 +97,6 @@ buffer_ports
 
 # Connect the supplies of the new buffers
 global_connect
+
+# Build the scan enable tree on the placed flops
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
