@@ -9,8 +9,8 @@ source scripts/steps.sh
 
 # sign-off function checks of both levels, beside the flow
 function_checks() {
-    step lane-function signoff run signoff/isc_lane.toml --only lock,design,bench,mutants -j 3 --out build/ci/lane_function
-    step top-function signoff run signoff/isc_top.toml --only lock,design,bench,mutants -j 3 --out build/ci/top_function
+    step lane-function signoff run signoff/isc_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/lane_function
+    step top-function signoff run signoff/isc_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/top_function
     step fourstate scripts/sim_fourstate.sh
 }
 function_checks > build/ci/function.out 2>&1 &

@@ -121,7 +121,7 @@ signed off.
     make signoff         # both levels to GDS, signoff on each, then the own checks
     make lane-check top-check
 
-`make test` runs `signoff run --only lock,design,bench,mutants` at both levels,
+`make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the four-state reset simulation, the lane flow through placement with its
 floorplan and constraint checks, `signoff run --early` on the placed lane and on
 the top's global placement (on views written from the placed lane), and prints
