@@ -15,3 +15,8 @@ set ::eco_setup 1
 # then (no setup violation in the ECO with 2,750 ps), so the budget carries 200 ps more, about
 # a tenth of the chain, as the slews above carry 15%.
 set ::eco_input_max {scan_en 2950}
+
+# Route every signal net again from its guides after the repair
+# With only the nets beside new or moved cells rerouted, lane run 20's ECO stopped in detailed
+# routing with DRT-1231 on an SE pin of a flop that the repair had not touched.
+set ::eco_reroute all

@@ -67,7 +67,11 @@ proc delay_chain {net loads count prefix} {
 }
 
 # Grow a chain ahead of loads until gap, a proc giving the remaining delay in ps, is within half
-# a buffer
+# a buffer. The first buffer drives the old load's wire and the rest drive their neighbours, so the
+# chain is grown in rounds, each sized by the mean delay of the buffers added so far.
+proc input_loads {net} {
+  lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}
+}
 proc balance {label net loads prefix gap} {
   estimate_parasitics -placement
   set before [$gap]
@@ -76,18 +80,23 @@ proc balance {label net loads prefix gap} {
     return
   }
   set net [delay_chain $net $loads 1 $prefix]
-  estimate_parasitics -placement
-  set step [expr {$before - [$gap]}]
-  if {$step <= 1} {
-    error "balance: a buffer adds [format %.1f $step] ps to $label"
+  set added 1
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set left [$gap]
+    set step [expr {($before - $left) / $added}]
+    if {$step <= 1} {
+      error "balance: a buffer adds [format %.1f $step] ps to $label"
+    }
+    set count [expr {int(round($left / $step))}]
+    if {$count <= 0} {
+      break
+    }
+    set net [delay_chain $net [input_loads $net] $count $prefix]
+    incr added $count
   }
-  set count [expr {int(round([$gap] / $step))}]
-  if {$count > 0} {
-    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    delay_chain $net $loads $count $prefix
-  }
   estimate_parasitics -placement
-  puts [format "Balance %s: %d buffers of %.1f ps, %.1f ps left" $label [expr {$count + 1}] $step [$gap]]
+  puts [format "Balance %s: %d buffers, %.1f ps left" $label $added [$gap]]
 }
 
 set ::slow_insertion [lane_insertion $::env(LANE_LIB_SLOW)]
@@ -233,11 +242,17 @@ set lane_names [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "isc_lane" ? [$inst getName] : [continue]}
 }]]
 estimate_parasitics -placement
-set ::latest_lane_pin [tcl::mathfunc::max {*}[lmap name $lane_names {pin_arrival $name/clk slow}]]
-foreach name $lane_names {
-  proc lane_pin_gap_$name {} "expr {\$::latest_lane_pin - \[pin_arrival $name/clk slow\]}"
-  set term [[$block findInst $name] findITerm clk]
-  balance "$name clock pin" [$term getNet] [list $term] ${name}_clk_balance lane_pin_gap_$name
+set ::lane_names $lane_names
+proc latest_lane_pin {} {
+  tcl::mathfunc::max {*}[lmap name $::lane_names {pin_arrival $name/clk slow}]
+}
+# Run twice, since a chain also loads the branch that drives its neighbours
+foreach pass {1 2} {
+  foreach name $lane_names {
+    proc lane_pin_gap_$name {} "expr {\[latest_lane_pin\] - \[pin_arrival $name/clk slow\]}"
+    set term [[$block findInst $name] findITerm clk]
+    balance "$name clock pin" [$term getNet] [list $term] ${name}_clk_balance lane_pin_gap_$name
+  }
 }
 foreach corner {slow fast} {
   set times [lmap name $lane_names {pin_arrival $name/clk $corner}]

@@ -129,8 +129,16 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
+# A level can drop every signal wire instead (::eco_reroute all) and route again from the guides,
+# where the neighbours' wires are not enough (lane run 20: DRT-1231 on an SE pin of an untouched
+# flop after 5,184 nets had lost their wires).
+if {[info exists ::eco_reroute] && $::eco_reroute eq "all"} {
+  set rerouted_nets [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+} else {
+  set rerouted_nets [neighbour_nets $block $changed 2000]
+}
 set neighbours 0
-foreach net [neighbour_nets $block $changed 2000] {
+foreach net $rerouted_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr neighbours
