@@ -161,5 +161,10 @@ test:
 # Sign-off of both levels from a clean checkout: every level to GDS, the sign-off tool on each,
 # then the own checks
 .PHONY: signoff
+# The hand-off views are built even when a check fails, from the best routed databases, and the
+# target then fails with the checks' status.
 signoff: $(top_stamps)/final.done
-	scripts/signoff_all.sh
+	status=0; scripts/signoff_all.sh || status=$$?; \
+	  $(MAKE) --no-print-directory handoff && exit $$status
+
+include flow/handoff.mk

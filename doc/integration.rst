@@ -1,38 +1,142 @@
 Integration notes
 =================
 
-Withernsea-ISC is delivered as one top block (``isc_top``) that contains eight
-placed copies of one hardened lane partition (``isc_lane``). You integrate the
-top. The lane is built once and placed by the top's own floorplan script, so
-you never place a lane yourself.
+Withernsea-ISC is delivered as one top block (``isc_top``, 1133.514 x 235.170
+um) that contains eight placed copies of one hardened lane partition
+(``isc_lane``, 231.66 x 94.23 um). The top's own floorplan script places the
+lanes, so the top's layout and netlist are complete as delivered. The lane's
+views are delivered as well, for timing, verification and any assembly of your
+own around the lanes. The design is not signed off. The README lists what is
+closed and what is open, and signoff/pending gives each open item with its
+figure.
 
-Building the views
-------------------
+Measured figures below come from lane run 15 and top run 19 (flat timing of
+top run 19 with lane run 15), the final runs recorded in runs/table.rst. A
+later run replaces them there and in the hand-off manifest.
 
-Every view is built from a clean checkout with the installed tools
-(OpenROAD-flow-scripts, OpenROAD, Yosys with ``read_slang``, Verilator, Icarus
-Verilog, KLayout and the ``signoff`` command). The build folder ``build/`` may
-be a link to a larger disk.
+Views
+-----
 
-==========================  =========================================================
-Target                      Result
-==========================  =========================================================
-``make lane-place``         the placed lane, with scan flops and two stitched chains
-``make lane-final``         the routed lane after its ECO (slew, setup, hold), with its
-                            netlist, SPEF and GDS
-``make lane-abstract``      lane LEF, GDS and Liberty (slow, fast and typical) in
-                            ``build/isc_lane/abstract/``, each Liberty view written in
-                            a run of its own corner from the routed lane
-``make top-place``          the placed top with eight lanes
-``make top-final``          the routed top after its ECO (setup by sizing, hold), with
-                            the lanes' GDS merged into its own
-``make signoff``            both levels to GDS, the ``signoff`` command on each, then
-                            the project's own checks (``scripts/signoff_all.sh``)
-``make test``               the test suite that continuous integration runs
-==========================  =========================================================
+``make handoff`` copies every view into ``build/handoff/`` (set
+``HANDOFF_DIR`` to write elsewhere) and lists each file with its source, its
+size and its source's time in ``MANIFEST``. It depends on the final stamps of
+both levels and on the lane abstract, so make runs whatever flow stage is out
+of date first. It never reruns a stage itself. ``make signoff`` builds the
+views after ``scripts/signoff_all.sh`` whether or not its checks pass, so that
+the views of the best routed databases are always at hand, and then fails with
+the checks' status. None of the views is committed.
 
-Each stage is redone only when the content of its inputs changes. The README lists what is
-closed.
+===================  ===================================  ==========================  =======================================
+View                 File in ``build/handoff/``           Built by                    What you use it for
+===================  ===================================  ==========================  =======================================
+lane layout          ``isc_lane/isc_lane.gds``            ``make lane-abstract``      merging the lane into a layout of your
+                                                                                      own (the top's GDS already holds it)
+lane abstract        ``isc_lane/isc_lane.lef``            ``make lane-abstract``      placing and routing next to the lane
+lane timing views    ``isc_lane/lib/isc_lane_ss.lib``,    ``make lane-abstract``      timing the top with the lanes as blocks
+                     ``_tt.lib``, ``_ff.lib``                                         at SS and FF (TT is for power analysis)
+lane netlist         ``isc_lane/isc_lane.v``              ``make lane-final``         LVS, gate-level simulation, flat timing
+lane parasitics      ``isc_lane/spef/isc_lane_ss.spef``,  ``make signoff``, else      flat timing with the lane netlist
+                     ``_tt.spef``, ``_ff.spef``           ``make lane-final``
+lane constraints     ``isc_lane/sdc/func.sdc``,           the checkout                timing the lane out of context
+                     ``shift.sdc``
+top layout           ``isc_top/isc_top.gds``              ``make top-final``          chip assembly, with the lanes merged in
+top netlist          ``isc_top/isc_top.v``                ``make top-final``          LVS, gate-level simulation, flat timing
+top parasitics       ``isc_top/spef/isc_top_ss.spef``,    ``make signoff``, else      flat timing with the top netlist
+                     ``_tt.spef``, ``_ff.spef``           ``make top-final``
+top constraints      ``isc_top/sdc/func.sdc``,            the checkout                timing the top in each mode
+                     ``shift.sdc``
+flat timing reports  ``flat/summary.txt`` and             ``scripts/flat_timing.sh``  timing across both levels, port slack
+                     ``flat/MODE_CORNER/``                (in ``make signoff``)       of every lane instance, clock arrival
+===================  ===================================  ==========================  =======================================
+
+``make handoff`` fails when any of these inputs is missing, when the lane
+abstract's GDS is not the lane's final GDS, and when flat timing read other
+netlists than the final ones. Rerun ``make lane-abstract`` or
+``scripts/flat_timing.sh`` in those cases. The flat reports are handed over
+whether or not flat timing passed, and the manifest repeats its verdict line.
+
+The SPEF files are the sign-off run's extraction at SS, TT and FF when that
+run extracted the final netlist (its layout netlist equals ``6_final.v``).
+Otherwise the flow's single ``6_final.spef`` is handed over as
+``isc_lane.spef`` or ``isc_top.spef``. In lane run 15 and top run 19 the three
+sign-off files are identical, since the kit has a single extraction rule file
+(``rcx_patterns.rules``).
+Both netlists are flat, so a slash belongs to an instance name. The sign-off
+SPEF says so with ``*DIVIDER |``, and the flow's SPEF leaves the slashes bare.
+``scripts/flat_timing.sh`` shows how to read either into OpenSTA.
+
+The SDC files read as they stand. Each one sources only
+``/opt/signoff/sdc.tcl``, which is installed with the ``signoff`` command and
+is not copied. It provides ``at_mean_arrival``, the clock arrival that every
+port budget counts from, and it runs in OpenROAD and OpenSTA. Without it no
+SDC file of either level can be read.
+
+The top has no abstract of its own. The flow writes no LEF or Liberty view of
+``isc_top``.
+
+Lane outline and placement
+--------------------------
+
+The lane's outline is 231.66 x 94.23 um and its core 227.34 x 89.91 um. It
+routes on M1 to M6, so the top can route across it on M7 only. All 313 signal
+pins, the clock included, are M5 pins on the north edge between x = 2.448 and
+229.128 um in the lane's own frame. The specification lists them under Lane
+ports, and the interface document (Withernsea-ISC interface, Lane ports)
+gives their behaviour.
+
+Lanes 0 to 3 form the south row in R0, so their pins face north. Lanes 4 to 7
+form the north row mirrored about the x axis (MX, ``FS`` in DEF), so their
+pins face south. Both rows face the spine between them, which holds the hub
+and is 42.39 um tall. ``flow/isc_top/place_lanes.tcl`` places them as below
+(top run 19).
+
+=========  =====  ===========  ====================
+Instance   Row    Orientation  Origin (um)
+=========  =====  ===========  ====================
+u_lane0    south  R0           (2.160, 2.160)
+u_lane1    south  R0           (412.128, 2.160)
+u_lane2    south  R0           (655.776, 2.160)
+u_lane3    south  R0           (899.424, 2.160)
+u_lane4    north  MX           (2.160, 138.780)
+u_lane5    north  MX           (412.128, 138.780)
+u_lane6    north  MX           (655.776, 138.780)
+u_lane7    north  MX           (899.424, 138.780)
+=========  =====  ===========  ====================
+
+A lane's x must be a multiple of 0.432 um, so that it sits on the M5 track
+grid and on the site grid. Off the tracks the router finds no access point for
+some lane pins. The plain channels are 12 um at most. In top run 19 they are
+11.99 um between lanes and 11.79 um between the keep-out and ``u_lane1``.
+
+Supply
+------
+
+The lane's supply pins are its M6 straps. ``VDD`` and ``VSS`` each have 18
+horizontal straps, 0.288 um wide, on a 5.4 um pitch, from x = 2.16 to 229.5
+um. Inside the lane they feed M5 straps every 2.7 um and the M1 and M2 rails.
+
+The top's grid reaches them from above. The chip's bumps (16 um pads, one
+every 50 um in both directions for each rail, ``VSS`` offset half a pitch
+from ``VDD``) land on the M9 straps. M9 and M8 straps are 1.6 um wide on a
+10.8 um pitch, and M7 straps 0.544 um wide on the same pitch. Over a lane the
+top's M7 straps cross the lane's M6 straps, and ``flow/isc_top/pdn.tcl`` joins
+them with M6 to M7 vias at a cut pitch of 0.078 um. If you build your own
+grid, it must reach every M6 strap of every lane in the same way.
+
+The static IR drop limit is 3% per rail, shared between the levels because
+their drops add.
+
+=====  ==============  ============================================================
+Level  Share per rail  Measured
+=====  ==============  ============================================================
+lane   0.5%            0.240% on ``VDD`` (lane run 15 sign-off)
+top    2.5%            not analysed in top run 19, whose ``gate_ready`` pin buffer had
+                       its supply pins on no net. A probe on a copy of run 19 with
+                       those pins connected read 1.66% on ``VDD`` and 1.84% on ``VSS``.
+                       It is not a sign-off result.
+=====  ==============  ============================================================
+
+Every active SRAM counts at 1.5 mW, which is an estimate.
 
 Clocks and resets at the top's ports
 ------------------------------------
@@ -40,46 +144,171 @@ Clocks and resets at the top's ports
 =================  ===========================================================
 Port               What the chip must provide
 =================  ===========================================================
-``clk``            1.2 GHz core clock from the PLL, entering on the keep-out's
-                   north edge
+``clk``            1.2 GHz core clock from the PLL, on the keep-out's north
+                   edge at (376.860, 45.120) um
 ``s_axi_aclk``     the PLL's 2:1 output, rising with every other rising edge of
-                   ``clk``, on the same edge of the keep-out
+                   ``clk``, at (378.828, 45.120) um
 ``rst_n``          active low, synchronous to ``clk``, at least 16 cycles
 ``s_axi_aresetn``  active low, synchronous to ``s_axi_aclk``, at least 4 cycles
-``test_mode``      0 in functional operation, 1 during scan test
+``test_mode``      0 in functional operation, 1 during scan shift
 ``scan_en``        0 in functional operation, timed on ``clk`` during shift
 =================  ===========================================================
 
 The AXI master must run on ``s_axi_aclk`` itself. The design holds no
 synchronizer, so an asynchronous master needs its own bridge outside the
-block.
+block. The clock pin positions are those of top run 19. The other port groups
+sit on fixed edges: ``row_`` on the north edge above the control column,
+``gate_`` on the east edge at the spine, and the AXI, reset and test ports on
+the south edge west of the keep-out.
+
+Lane clock pin and the top's trees
+----------------------------------
+
+The lane's ``clk`` pin is on M5 at x = 115.824 to 115.848 um on its north
+edge. Each lane builds its own tree from that pin. Its timing views give the
+delay from the pin to the lane's registers as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The figures below are read from
+``build/isc_lane/abstract``, which ``make lane-abstract`` wrote from the final
+database of lane run 15, one corner per run.
+
+======  ================  ================  ================  ================  ===============
+Corner  Min, rise (ps)    Min, fall (ps)    Max, rise (ps)    Max, fall (ps)    Pin cap. (fF)
+======  ================  ================  ================  ================  ===============
+SS      222.0             239.9             281.7             320.0             8.77
+TT      168.7             175.5             221.4             238.7             9.14
+FF      139.0             141.7             188.1             196.9             9.69
+======  ================  ================  ================  ================  ===============
+
+The top's tree builder puts the lanes' clock pins on a tree of their own and
+the top's registers on a second one (``clk_regs``). Then
+``flow/isc_top/balance_trees.tcl`` balances the trees as follows, sizing each
+chain of ``BUFx4`` buffers at the slow corner:
+
+* The tree builder's own delay buffers are taken out. It sizes them from a
+  model of a buffer's delay that is far too small on this kit, so they added
+  nanoseconds instead of the lanes' insertion delay.
+* Each lane's clock pin but the latest gets a chain ahead of it, sized to the
+  latest lane pin's arrival.
+* The register tree gets a chain ahead of its root, sized so that the mean
+  arrival at the top's registers equals the lanes' mean register arrival. That
+  is the arrival at each lane pin plus the mean of the view's
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` (rise), averaged over
+  the eight lanes.
+* ``s_axi_aclk`` gets a chain behind its port, sized so that the mean arrival
+  at the ``aclk`` registers equals that at the ``clk`` registers they exchange
+  data with, in either direction.
+
+The lane pin chains came after top run 19. In its flat timing the lanes' clock
+pins were up to 144 ps apart at SS, which flat timing saw as skew between the
+lanes' registers (late analysis, build/flat of run 19 with lane run 15):
+
+======  ===========================  =======================  ================  ==============
+Corner  Top clk registers (ps)       Lanes' registers, mean   All clk, skew     aclk, skew
+======  ===========================  =======================  ================  ==============
+SS      657.7 to 776.7               625.6 to 769.8           195.1             131.8
+FF      434.1 to 546.7               415.3 to 532.5           162.9             21.1
+======  ===========================  =======================  ================  ==============
+
+Within one lane the registers spread at most 50.9 ps at SS and 45.8 ps at FF.
 
 Port budgets
 ------------
 
-The top's budgets are the specification's: 450 ps each way for the ``row_``
-stream, 330 ps for the ``gate_`` port and 750 ps on ``s_axi_aclk`` for the
-AXI4-Lite port. They count from the mean clock arrival at the top's port
-registers. The lane's budgets (55% of the period each way at first) are
-internal to the block and are listed in ``signoff/isc_lane.toml``.
+Every budget counts from the mean clock arrival at the registers of its clock
+at the level being timed, and every minimum delay is 0. The top's inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and its outputs carry 4 fF.
 
-Floorplan constraints
----------------------
+================  ==========================================  ============================  ============================
+Interface         Ports                                       ``func``                      ``shift``
+================  ==========================================  ============================  ============================
+row stream        ``row_`` inputs and ``row_ready``           450 ps on ``clk``             450 ps on ``clk``
+decision          ``gate_ready`` and ``gate_`` outputs        330 ps on ``clk``             330 ps on ``clk``
+AXI4-Lite         ``s_axi_`` inputs and outputs               750 ps on ``aclk``            750 ps on ``aclk``
+core reset        ``rst_n``                                   417 ps on ``clk``             2,500 ps on ``clk``
+test mode         ``test_mode``                               held at 0                     held at 1
+scan enable       ``scan_en``                                 held at 0                     2,500 ps on ``clk``
+scan data         ``scan_in``, ``scan_out``                   417 ps on ``clk``, over six   2,500 ps on ``clk``
+                                                              cycles
+================  ==========================================  ============================  ============================
 
-The top is a rectangle. The PLL keep-out (45 x 45 um) sits on the south edge,
-centred one third of the die width from the west corner, and carries placement
-and routing blockages on M1 to M7. The top routes signals on M1 to M7 and
-brings power on an M8 and M9 mesh, which the chip's bumps feed. Port groups sit
-on fixed sides: ``row_`` on the north edge above the control column, ``gate_``
-on the east edge at the spine, and the AXI and test ports on the south edge
-west of the keep-out.
+The six cycles on the scan ports in ``func`` are a multicycle path. The scan
+flops still check their scan input against the clock there, and a chain's
+first and last flop can lie across the die from its port, so those paths get
+one shift period.
 
-Scan
-----
+The lane's budgets are internal to the block. Each lane interface (crop bus,
+result bus, configuration bus, status, reset branch and test ports) is
+budgeted against the farthest lane of that interface, from its own source.
+The document titled 'Lane port budgets' gives the budget of each lane
+interface in each mode, and the document titled 'Lane instance port slack'
+gives the worst port slack of every placed instance. The lane's own inputs
+are driven by ``BUFx4_ASAP7_75t_R`` and its outputs carry 2 fF, which stand
+for the top's spine buffers and capture registers.
+
+Scan and test mode
+------------------
 
 Every flop is a scan flop. The lane has two chains (``scan_in[1:0]`` to
-``scan_out[1:0]``). The top's sixteen chains on ``scan_in[15:0]`` and
-``scan_out[15:0]`` will each thread one lane chain and a share of the top's
-own flops. ASAP7's scan flop has only an inverted output, so a chain inverts
-its data once per flop. ``test_mode`` holds every SRAM chip enable low, so
-shifting never writes a memory.
+``scan_out[1:0]``), each of 1,576 flops in lane run 15. The top has sixteen.
+In the current flow (``flow/isc_top/scan_stitch.tcl``), chain c is stitched
+as follows:
+
+1. ``scan_in[c]`` drives chain c mod 2 of lane c/2 (rounded down), so chains
+   0 and 1 run through ``u_lane0``.
+2. That lane chain's ``scan_out`` drives a slice of the top's ``clk`` flops.
+   The slices are equal shares of those flops from west to east, given to the
+   chains in the order of their lanes' x, and each is walked in 10 um columns.
+3. The chain whose ``scan_out`` pin is nearest the ``s_axi_aclk`` flops then
+   passes a lockup latch on ``clk`` (``DLLx1``) and all the ``s_axi_aclk``
+   flops. The latch is transparent while ``clk`` is low, so the first
+   ``s_axi_aclk`` flop sees the data half a cycle late, whatever the skew
+   between the two trees.
+4. The chain ends at ``scan_out[c]``.
+
+A scan flop has only an inverted output, so a chain inverts its data once per
+flop. The latch does not invert.
+
+Top run 19 was stitched in the earlier order, with ``scan_in[c]`` first
+through the top's flops and then the lane chain, and with the ``s_axi_aclk``
+flops and a lockup latch on ``s_axi_aclk`` at the head of chain 15. Its chains
+0 to 14 hold 1,908 or 1,909 flops and chain 15 holds 2,039 flops and the latch
+(``scripts/sim_scan_shift.sh`` on the final netlists of top run 19 and lane
+run 15, every chain shifting). Take the order from the netlist that you are
+handed, and check its source in the manifest.
+
+In ``shift`` mode ``test_mode`` is held at 1, which keeps every SRAM chip
+enable low, so shifting never writes a memory. ``scan_en`` is an ordinary
+input timed on ``clk``, and it is the test enable of every clock gate. Both
+``clk`` and ``s_axi_aclk`` carry the 200 MHz shift clock in phase. In
+``func`` both ``test_mode`` and ``scan_en`` are 0.
+
+``scan_en`` does not yet meet the shift period in top run 19. It reached the
+SE pins through chains of slew buffers at both levels, and flat timing read
+-2,136.8 ps setup at SS. The current flow builds a scan enable tree at both
+levels instead (``flow/scripts/scan_enable_tree.tcl``), which top run 19 and
+lane run 15 predate.
+
+PLL keep-out
+------------
+
+The keep-out is 45 x 45 um on the south edge, centred one third of the die
+width from the west corner. In top run 19 it spans x = 355.338 to 400.338 um
+and y = 0 to 45 um. ``flow/isc_top/keepout.tcl`` puts a placement blockage and
+routing obstructions on M1 to M7 over it and cuts the rows that cross it, so
+no cell, tap or wire below M8 lies inside it. The M8 and M9 grid straps pass
+over it. The two clock pins sit on its north edge, where the PLL outputs
+leave it.
+
+Estimates
+---------
+
+The kit ships the SRAM (``fakeram_256x64``) with a typical view only. The
+figures that rest on that view are estimates:
+
+* Every timing figure of either level and of flat timing. Paths through an
+  SRAM carry a derate of 10% instead of 5%, and the top carries the same 10%
+  on the lane instances, whose views contain such paths.
+* The lane's timing views, and its insertion delay above, since its trees
+  load the SRAMs' clock pins.
+* The power of both levels and the static IR drop, which count every active
+  SRAM at 1.5 mW.

@@ -38,6 +38,11 @@ paths="${FLAT_PATHS:-20}"
 session_timeout="${FLAT_TIMEOUT:-1200}"
 jobs="${FLAT_JOBS:-2}"
 [ "$jobs" -ge 1 ] && [ "$jobs" -le 2 ] || fail "FLAT_JOBS must be 1 or 2"
+spread_limit="${FLAT_LANE_SPREAD_PS:-50}"
+offset_limit="${FLAT_LANE_OFFSET_PS:-50}"
+for limit in "$spread_limit" "$offset_limit"; do
+    [[ "$limit" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "FLAT_LANE_SPREAD_PS and FLAT_LANE_OFFSET_PS must be numbers of ps, not '$limit'"
+done
 mkdir -p "$flat_dir/inputs"
 
 # Pick each level's inputs
@@ -239,6 +244,8 @@ if [ "$task" = top ]; then
         done
     done
     numbers="$numbers clock_aclk_late_skew_ps clock_aclk_early_skew_ps clock_aclk_late_max_ps"
+    timing_sections="$timing_sections|Top-side delay at the lane ports for -max (ps)|Top-side delay at the lane ports for -min (ps)"
+    numbers="$numbers port_delay_rows port_delay_untimed clock_clk_register_mean_top_ps"
 fi
 
 check_sections() {
@@ -269,12 +276,47 @@ value() {
     awk -F '\t' -v key="$1" '$1 == key { print $2 }' "$2/summary.tsv"
 }
 
+# Check the port delay table: every lane pin once, each figure a number with its point or 'untimed'
+check_port_delay() {
+    local out=$1 table=$1/port_delay.tsv means problem
+    [ -s "$table" ] || { echo "$table is missing or empty"; return 1; }
+    means=$(awk -F '\t' '$1 ~ /^clock_clk_register_mean_.*_ps$/ && $1 != "clock_clk_register_mean_top_ps" && $2 ~ /^-?[0-9]+(\.[0-9]+)?$/' \
+        "$out/summary.tsv" | wc -l)
+    problem=$(awk -F '\t' -v rows="$(value port_delay_rows "$out")" -v lanes="$(value lanes "$out")" -v means="$means" '
+        function number(text) { return text ~ /^-?[0-9]+(\.[0-9]+)?$/ }
+        NR == 1 {
+            if ($0 != "instance\tpin\tdirection\tlane_edge_ps\tmax_delay_ps\tmax_point\tmin_delay_ps\tmin_point") { problem = "unexpected header"; exit }
+            next
+        }
+        NF != 8 || !number($4) || seen[$1 FS $2]++ { problem = "line " NR " is malformed or repeats a pin"; exit }
+        {
+            for (field = 5; field <= 7; field += 2) {
+                if (!(number($field) && $(field + 1) != "-" || $field == "untimed" && $(field + 1) == "-")) {
+                    problem = "line " NR " gives \"" $field "\" at \"" $(field + 1) "\""
+                    exit
+                }
+            }
+            if (!($1 in instances)) { instances[$1] = 1; instance_count++ }
+            count++
+        }
+        END {
+            if (problem == "" && count != rows) problem = count " pins listed, " rows " measured"
+            if (problem == "" && instance_count != lanes) problem = instance_count " instances listed, " lanes " lanes linked"
+            if (problem == "" && means != lanes) problem = "summary.tsv holds " means " lane clock means for " lanes " lanes"
+            if (problem != "") { print problem; exit 1 }
+        }' "$table") || { echo "$table: $problem"; return 1; }
+    return 0
+}
+
 problems=""
 for out in $sessions; do
     reason=$(session_status "$out") || { problems="$problems\n  $out: $reason"; continue; }
     reason=$(check_sections "$out/timing.rpt" "$timing_sections") || { problems="$problems\n  $reason"; continue; }
     reason=$(check_paths "$out/timing.rpt") || { problems="$problems\n  $reason"; continue; }
     reason=$(check_sections "$out/clock.rpt" "$clock_sections") || { problems="$problems\n  $reason"; continue; }
+    if [ "$task" = top ]; then
+        reason=$(check_port_delay "$out") || { problems="$problems\n  $reason"; continue; }
+    fi
     for key in $numbers; do
         number=$(value "$key" "$out")
         [[ "$number" =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || problems="$problems\n  $out/summary.tsv: $key is '${number}', not a number"
@@ -314,6 +356,61 @@ summary="$results/summary.txt"
     echo "Reports: $results/MODE_CORNER/timing.rpt and clock.rpt"
 } | tee "$summary"
 
+# Compare the lanes' register clock arrival with each other and with the top
+# Every lane budget counts from that lane's own mean arrival, so a lane whose clock comes early or
+# late against the others moves the timing of all its ports by as much.
+clock_misses=""
+if [ "$task" = top ]; then
+    {
+        echo
+        echo "Mean register clock arrival of clk, in ps: the lanes within $spread_limit ps of each other"
+        echo "(FLAT_LANE_SPREAD_PS) and each within $offset_limit ps of the top's own registers (FLAT_LANE_OFFSET_PS)"
+    } | tee -a "$summary"
+    first=1
+    for out in $sessions; do
+        lines=$(awk -F '\t' -v name="$(basename "$out")" -v spread_limit="$spread_limit" -v offset_limit="$offset_limit" '
+            function size(number) { return number < 0 ? -number : number }
+            $1 ~ /^clock_clk_register_mean_.*_ps$/ {
+                group = $1
+                sub(/^clock_clk_register_mean_/, "", group)
+                sub(/_ps$/, "", group)
+                if (group == "top") { top = $2; next }
+                lanes[++count] = group
+                mean[group] = $2
+            }
+            END {
+                split(name, parts, "_")
+                header = sprintf("%-6s %-5s | %8s", "Mode", "Corner", "top")
+                row = sprintf("%-6s %-5s | %8.1f", parts[1], parts[2], top)
+                for (i = 1; i <= count; i++) {
+                    lane = lanes[i]
+                    header = header sprintf(" %8s", lane)
+                    row = row sprintf(" %8.1f", mean[lane])
+                    if (i == 1 || mean[lane] < mean[low]) low = lane
+                    if (i == 1 || mean[lane] > mean[high]) high = lane
+                    offset = mean[lane] - top
+                    if (i == 1 || size(offset) > size(worst_offset)) { worst = lane; worst_offset = offset }
+                    if (size(offset) > offset_limit) outside++
+                }
+                spread = mean[high] - mean[low]
+                print header sprintf(" | %7s %8s %s", "Spread", "Offset", "(worst lane)")
+                print row sprintf(" | %7.1f %8.1f %s", spread, worst_offset, worst)
+                misses = ""
+                if (spread > spread_limit) {
+                    misses = sprintf(" %s lane spread %.1f ps (%s %.1f to %s %.1f) over %s ps;", name, spread, low, mean[low], high, mean[high], spread_limit)
+                }
+                if (outside) {
+                    misses = misses sprintf(" %s %s at %.1f ps is %+.1f ps from the top'"'"'s %.1f, %d lanes over %s ps;", name, worst, mean[worst], worst_offset, top, outside, offset_limit)
+                }
+                print misses
+            }' "$out/summary.tsv")
+        [ "$first" = 1 ] && sed -n 1p <<< "$lines" | tee -a "$summary"
+        first=0
+        sed -n 2p <<< "$lines" | tee -a "$summary"
+        clock_misses="$clock_misses$(sed -n 3p <<< "$lines")"
+    done
+fi
+
 # Judge the slacks
 violations=""
 for out in $sessions; do
@@ -323,8 +420,15 @@ for out in $sessions; do
             && violations="$violations $(basename "$out") $check WNS $number ps ($(value "${check}_failing" "$out") endpoints);"
     done
 done
-if [ -n "$violations" ]; then
-    echo "flat: FAIL, $task flat timing violated:$violations" | tee -a "$summary"
+verdict=""
+[ -n "$violations" ] && verdict="$task flat timing violated:$violations"
+[ -n "$clock_misses" ] && verdict="${verdict:+$verdict }lane clock arrival out of bounds:$clock_misses"
+if [ -n "$verdict" ]; then
+    echo "flat: FAIL, $verdict" | tee -a "$summary"
     exit 1
 fi
-echo "flat: PASS, $task flat timing met setup and hold in every mode and corner" | tee -a "$summary"
+if [ "$task" = top ]; then
+    echo "flat: PASS, $task flat timing met setup and hold in every mode and corner, and the lanes' clock arrival is within bounds" | tee -a "$summary"
+else
+    echo "flat: PASS, $task flat timing met setup and hold in every mode and corner" | tee -a "$summary"
+fi

@@ -299,9 +299,52 @@ foreach {check side} {setup max hold min} {
     section timing_report "Worst $check path" $text
 }
 
+# Check that a pin ends a path
+# A pin that gates a clock ends a clock gating check, which the timer infers without an edge.
+proc is_endpoint {pin} {
+    if {[$pin is_top_level_port] && [get_property $pin direction] ne "input"} { return 1 }
+    set found 0
+    set vertex [lindex [$pin vertices] end]
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+        if {[regexp {setup|hold|recovery|removal} [[$edges next] role]]} { set found 1 }
+    }
+    $edges finish
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        if {[sta::is_clock [[[$edges next] to] pin]]} { set found 1 }
+    }
+    $edges finish
+    return $found
+}
+
+# Collect the endpoints in the data fanout of some pins
+proc fanout_endpoints {pins} {
+    set seen {}
+    foreach pin $pins { dict set seen $pin 1 }
+    set queue $pins
+    set found {}
+    while {[llength $queue]} {
+        set pin [lindex $queue end]
+        set queue [lreplace $queue end end]
+        if {[is_endpoint $pin]} { lappend found $pin }
+        set edges [[lindex [$pin vertices] end] out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] ni {wire combinational "tristate enable" "tristate disable" "Latch D to Q" "Reg Set/Clr"}} continue
+            set to [[$edge to] pin]
+            if {[sta::is_clock $to] || [dict exists $seen $to]} continue
+            dict set seen $to 1
+            lappend queue $to
+        }
+        $edges finish
+    }
+    return $found
+}
+
 # Map lane ports to the leaf pins behind them
 # The paths through u_laneN/PORT are the paths through the loads of that net inside the lane
-# (an input) or outside it (an output), so the port's slack is the worst of those loads.
+# (an input) or outside it (an output).
 step "timing the lane ports"
 if {$scope eq "top"} {
     set instances $lanes
@@ -337,10 +380,28 @@ foreach instance $instances {
             foreach load $loads { if {[string first $prefix [get_full_name $load]] != 0} { lappend behind $load } }
             foreach load $behind { dict set outward $load $prefix$port }
         }
+
+        # Search the paths through those loads
+        # The slack at a load can be too good: where another launch of the same clock edge covers
+        # this one (a hold mux, a reset gate), the timer drops this launch's arrival and the
+        # required time beyond that point with it. A path search keeps it, and is quick when its
+        # endpoints are restricted to the pin's fanout. It may only find a worse slack.
+        set cone [fanout_endpoints $behind]
+        dict set port_cone $prefix$port $cone
+        set through [lmap load $behind { expr {$load in $cone ? [continue] : $load} }]
         foreach side {max min} {
             if {![llength $behind]} { dict set port_slack $port $instance $side none; continue }
             set worst 1e30
-            foreach load $behind { set worst [expr {min($worst, [get_property $load slack_$side])}] }
+            if {[llength $cone]} {
+                set ends [find_timing_paths {*}[expr {[llength $through] ? [list -through $through] : {}}] -to $cone \
+                    -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+                if {[llength $ends]} { set worst [get_property [lindex $ends 0] slack] }
+            }
+            set load_slack 1e30
+            foreach load $behind { set load_slack [expr {min($load_slack, [get_property $load slack_$side])}] }
+            if {$worst > $load_slack + 0.5} {
+                fail "$prefix$port: the $side path search found [ps $worst] ps, the loads [ps $load_slack] ps, so its fanout missed an endpoint"
+            }
             dict set port_slack $port $instance $side $worst
         }
     }
@@ -432,14 +493,185 @@ if {$scope eq "top"} {
     }
 }
 
+# Clock tree across both levels
+source $root/scripts/clock_tree.tcl
+
+# Top-side delay at the lane ports
+# Every figure is what the lane's own SDC would state for the port: the top's data arrival at an
+# input, or the top's share of the cycle at an output, counted from the lane's mean register clock
+# arrival. The timer gives no time at the boundary node itself, so each figure is read at the end
+# of the wire that is harder on the lane: the latest arrival at the lane's first loads, the
+# earliest at the top's driver, the setup required time at the lane's driver and the hold
+# required time at the top's loads.
+if {$scope eq "top"} {
+    step "measuring the top-side delay at the lane ports"
+
+    # Average the register clock arrival of each level
+    # Each register counts midway between its early and late arrival, and SRAMs are left out,
+    # as at_mean_arrival does.
+    set register_times {}
+    dict for {pin clocks} $arrival {
+        if {![dict exists $clocks clk] || [[[$pin instance] cell] name] eq "fakeram_256x64"} continue
+        set group [expr {[regexp $partition_pattern [get_full_name $pin] -> lane] ? $lane : $own_group}]
+        dict lappend register_times $group [expr {[tcl::mathop::+ {*}[dict get $clocks clk]] / 2}]
+    }
+    set lane_edge {}
+    foreach group [concat [list $own_group] $lanes] {
+        if {![dict exists $register_times $group]} { fail "no clk register of $group has a clock arrival" }
+        set times [dict get $register_times $group]
+        dict set lane_edge $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        summary clock_clk_registers_$group [llength $times]
+        summary clock_clk_register_mean_${group}_ps [ps [dict get $lane_edge $group]]
+    }
+    set clock_period [sta::time_sta_ui [[sta::find_clock clk] period]]
+
+    # List the clocked arrivals at a pin: time, launch clock and edge, and the path itself
+    proc arrivals {pin side transitions} {
+        set found {}
+        foreach vertex [$pin vertices] {
+            foreach transition $transitions {
+                set paths [$vertex path_iterator $transition $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+                    lappend found [list [sta::time_sta_ui [$path arrival]] $clock $mark $path]
+                }
+                $paths finish
+            }
+        }
+        return $found
+    }
+
+    # Count an input from the start of the lane clock cycle in which it was launched
+    # A launch on a falling aclk edge in func starts a cycle of its own, and one at mid-period
+    # keeps the half cycle that it loses.
+    proc cycle_start {clock mark} {
+        set edge [sta::time_sta_ui [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]]
+        return [expr {floor($edge / $::clock_period + 1e-6) * $::clock_period}]
+    }
+
+    proc path_startpoint {path} {
+        set start ""
+        foreach pin [$path pins] {
+            if {[sta::is_clock $pin]} break
+            set start $pin
+        }
+        return [get_full_name $start]
+    }
+
+    proc harder {side figure worst} {
+        expr {$worst eq "" || ($side eq "max" ? $figure > [lindex $worst 0] : $figure < [lindex $worst 0])}
+    }
+
+    # Measure every lane pin
+    # An output's required time at the reading pin is its arrival there plus the slack of the
+    # worst path through it, searched for each transition. Where several launches reach the
+    # pin, the arrival that is harder on the lane is taken.
+    set channel [open $out/port_delay.tsv w]
+    puts $channel [join {instance pin direction lane_edge_ps max_delay_ps max_point min_delay_ps min_point} \t]
+    set measured 0
+    set untimed 0
+    foreach instance $lanes {
+        set edge [dict get $lane_edge $instance]
+        foreach port $ports {
+            set pin [sta::find_pin $instance/$port]
+            set direction [dict get $directions $port]
+            set net [pin_net $pin]
+            set ends {inside,driver {} outside,driver {} inside,load {} outside,load {}}
+            if {$net ne ""} {
+                foreach {kind pins} [list driver [sta::net_driver_pins $net] load [sta::net_load_pins $net]] {
+                    foreach end $pins {
+                        set where [expr {[string first $instance/ [get_full_name $end]] == 0 ? "inside" : "outside"}]
+                        dict lappend ends $where,$kind $end
+                    }
+                }
+            }
+            if {$direction eq "output" && [llength [dict get $ends inside,load]]} {
+                fail "$instance/$port: cells inside the lane load this output too, so its required time at the lane's driver is not the top's alone"
+            }
+            set row [list $instance $port $direction [ps $edge]]
+            foreach side {max min} {
+                set slack [dict get $port_slack $port $instance $side]
+                if {$slack eq "none" || abs($slack) > 1e20} {
+                    lappend row untimed -
+                    incr untimed
+                    continue
+                }
+                set reading [dict get {input,max inside,load input,min outside,driver output,max inside,driver output,min outside,load} \
+                    $direction,$side]
+                set worst ""
+                foreach end [dict get $ends $reading] {
+                    if {$direction eq "input"} {
+                        foreach found [arrivals $end $side {rise fall}] {
+                            lassign $found time clock mark path
+                            set figure [expr {$time - [cycle_start $clock $mark] - $edge}]
+                            if {[harder $side $figure $worst]} { set worst [list $figure [path_startpoint $path]] }
+                        }
+                        continue
+                    }
+                    foreach transition {rise fall} {
+                        set found [find_timing_paths -${transition}_through $end -to [dict get $port_cone $instance/$port] \
+                            -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+                        if {![llength $found]} continue
+                        set path_slack [get_property [lindex $found 0] slack]
+                        set point [get_full_name [get_property [lindex $found 0] endpoint]]
+                        set times [lmap item [arrivals $end $side $transition] { lindex $item 0 }]
+                        if {![llength $times]} continue
+                        if {$side eq "max"} {
+                            set figure [expr {$edge + $clock_period - [tcl::mathfunc::min {*}$times] - $path_slack}]
+                        } else {
+                            set figure [expr {$edge - [tcl::mathfunc::max {*}$times] + $path_slack}]
+                        }
+                        if {[harder $side $figure $worst]} { set worst [list $figure $point] }
+                    }
+                }
+                if {$worst eq ""} { fail "$instance/$port has $side slack [ps $slack] ps but no clocked path at its [string map {, " "} $reading]" }
+                lappend row [ps [lindex $worst 0]] [lindex $worst 1]
+            }
+            puts $channel [join $row \t]
+            dict set port_delay $port $instance [lrange $row 4 end]
+            incr measured
+        }
+    }
+    close $channel
+    summary port_delay_rows $measured
+    summary port_delay_untimed $untimed
+    step "measured $measured lane pins ($untimed figures untimed), wrote $out/port_delay.tsv"
+
+    # Tabulate the figures
+    foreach {side title rule} {
+        max "Top-side delay at the lane ports for -max (ps)" "The largest figure of each port is the worst."
+        min "Top-side delay at the lane ports for -min (ps)" "The smallest figure of each port is the worst."
+    } {
+        set offset [expr {$side eq "max" ? 0 : 2}]
+        set header [format "%-20s %-6s" Port Dir]
+        foreach instance $lanes { append header [format " %9s" $instance] }
+        append header [format " %9s  %-9s %s" Worst Instance "Start or end point"]
+        set body "$header\n[string repeat - [string length $header]]\n"
+        foreach port $ports {
+            append body [format "%-20s %-6s" $port [dict get $directions $port]]
+            set worst ""
+            foreach instance $lanes {
+                lassign [lrange [dict get $port_delay $port $instance] $offset end] figure point
+                append body [format " %9s" $figure]
+                if {$figure ne "untimed" && [harder $side $figure $worst]} { set worst [list $figure $instance $point] }
+            }
+            if {$worst eq ""} { set worst {untimed - -} }
+            append body [format " %9s  %-9s %s\n" {*}$worst]
+        }
+        append body "\nInputs: data arrival minus the lane's mean register clock arrival, read at the lane's first loads for -max and at the top's driver for -min.\n"
+        append body "Outputs: the lane's mean register clock arrival, plus the period for -max, minus the setup or hold required time, read at the lane's driver for -max and at the top's loads for -min.\n"
+        append body "Mean register clock arrival of clk: [join [lmap group [concat [list $own_group] $lanes] { format {%s %s} $group [ps [dict get $lane_edge $group]] }] {, }]\n"
+        append body "$rule 'untimed' marks a pin that no constrained path crosses. Per pin: $out/port_delay.tsv"
+        section timing_report $title $body
+    }
+}
+
 # Write the timing report
 set channel [open $out/timing.rpt w]
 puts -nonewline $channel "Flat timing of $design, mode $mode, corner $corner\n\n$timing_report"
 close $channel
 step "wrote $out/timing.rpt"
-
-# Clock tree across both levels
-source $root/scripts/clock_tree.tcl
 
 } message]} {
     puts $::errorInfo

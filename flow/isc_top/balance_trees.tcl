@@ -89,11 +89,27 @@ proc balance {label net loads prefix gap} {
       error "balance: a buffer adds [format %.1f $step] ps to $label"
     }
     set count [expr {int(round($left / $step))}]
-    if {$count <= 0} {
+    if {$count == 0} {
       break
     }
-    set net [delay_chain $net [input_loads $net] $count $prefix]
-    incr added $count
+    if {$count > 0} {
+      set net [delay_chain $net [input_loads $net] $count $prefix]
+      incr added $count
+      continue
+    }
+    # Take back the last buffers of an overshooting chain, but never its first
+    for {set index 0} {$index < -$count && $added > 1} {incr index} {
+      set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
+      set input [[$driver findITerm A] getNet]
+      foreach term [input_loads $net] {
+        $term disconnect
+        $term connect $input
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+      incr added -1
+    }
   }
   estimate_parasitics -placement
   puts [format "Balance %s: %d buffers, %.1f ps left" $label $added [$gap]]
@@ -242,14 +258,13 @@ set lane_names [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "isc_lane" ? [$inst getName] : [continue]}
 }]]
 estimate_parasitics -placement
-set ::lane_names $lane_names
-proc latest_lane_pin {} {
-  tcl::mathfunc::max {*}[lmap name $::lane_names {pin_arrival $name/clk slow}]
-}
-# Run twice, since a chain also loads the branch that drives its neighbours
+# Run twice, since a chain also loads the branch that drives its neighbours. The target is fixed
+# for a pass, so that an overshoot shows as a negative gap rather than as a new latest pin.
 foreach pass {1 2} {
+  estimate_parasitics -placement
+  set ::latest_lane_pin [tcl::mathfunc::max {*}[lmap name $lane_names {pin_arrival $name/clk slow}]]
   foreach name $lane_names {
-    proc lane_pin_gap_$name {} "expr {\[latest_lane_pin\] - \[pin_arrival $name/clk slow\]}"
+    proc lane_pin_gap_$name {} "expr {\$::latest_lane_pin - \[pin_arrival $name/clk slow\]}"
     set term [[$block findInst $name] findITerm clk]
     balance "$name clock pin" [$term getNet] [list $term] ${name}_clk_balance lane_pin_gap_$name
   }
