@@ -67,7 +67,10 @@ proc delay_chain {net loads count prefix} {
 }
 
 # Grow a chain ahead of loads until gap, a proc giving the remaining delay in ps, is within half
-# a buffer. The first buffer drives the old load's wire and the rest drive their neighbours, so the
+# a buffer. Every gap is the sum of the SS and FF gaps: a chain of buffers is about twice as fast
+# at FF as at SS, while the wires that it balances are not, so a chain sized at SS alone left the
+# lane pins 9 ps apart at SS and 59 ps at FF (trial of run 20). Sized on the sum, the two corners
+# miss by about the same amount in opposite directions. The first buffer drives the old load's wire and the rest drive their neighbours, so the
 # chain is grown in rounds, each sized by the mean delay of the buffers added so far.
 proc input_loads {net} {
   lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}
@@ -75,7 +78,7 @@ proc input_loads {net} {
 proc balance {label net loads prefix gap} {
   estimate_parasitics -placement
   set before [$gap]
-  puts [format "Balance %s: %.1f ps to add at slow" $label $before]
+  puts [format "Balance %s: %.1f ps to add, SS and FF summed" $label $before]
   if {$before < 10} {
     return
   }
@@ -243,8 +246,8 @@ puts "Balance: $rehomed far leaves put on $index new level-$last_level branches,
 # Balance the lanes' clock pins against each other
 # The tree builder's macro tree reached the lanes' clock pins up to 144 ps apart at SS in run 19
 # (lanes 2 and 6 early, lanes 0 and 4 late), which flat timing saw as skew between the lanes'
-# registers. Every lane but the latest gets a chain ahead of its clock pin, sized at the slow
-# corner to the latest pin's arrival.
+# registers. Every lane but the latest gets a chain ahead of its clock pin, sized to the latest
+# pin's arrival.
 proc pin_arrival {pin_name corner} {
   sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
@@ -254,6 +257,9 @@ proc pin_arrival {pin_name corner} {
   }
   sta::time_sta_ui [dict get $arrival clk $corner]
 }
+proc pin_arrival_sum {pin_name} {
+  expr {[pin_arrival $pin_name slow] + [pin_arrival $pin_name fast]}
+}
 set lane_names [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "isc_lane" ? [$inst getName] : [continue]}
 }]]
@@ -262,9 +268,9 @@ estimate_parasitics -placement
 # for a pass, so that an overshoot shows as a negative gap rather than as a new latest pin.
 foreach pass {1 2} {
   estimate_parasitics -placement
-  set ::latest_lane_pin [tcl::mathfunc::max {*}[lmap name $lane_names {pin_arrival $name/clk slow}]]
+  set ::latest_lane_pin [tcl::mathfunc::max {*}[lmap name $lane_names {pin_arrival_sum $name/clk}]]
   foreach name $lane_names {
-    proc lane_pin_gap_$name {} "expr {\$::latest_lane_pin - \[pin_arrival $name/clk slow\]}"
+    proc lane_pin_gap_$name {} "expr {\$::latest_lane_pin - \[pin_arrival_sum $name/clk\]}"
     set term [[$block findInst $name] findITerm clk]
     balance "$name clock pin" [$term getNet] [list $term] ${name}_clk_balance lane_pin_gap_$name
   }
@@ -277,7 +283,8 @@ foreach corner {slow fast} {
 
 # Register tree of clk, behind the buffer that drives clk_regs
 proc clk_gap {} {
-  expr {[lane_arrival slow $::slow_insertion] - [mean_clock_arrival clk slow]}
+  expr {[lane_arrival slow $::slow_insertion] - [mean_clock_arrival clk slow] +
+    [lane_arrival fast $::fast_insertion] - [mean_clock_arrival clk fast]}
 }
 set regs [$block findNet clk_regs]
 if {$regs eq "NULL"} {
@@ -361,7 +368,8 @@ proc exchange_arrival {corner} {
 }
 puts "Balance: [llength $::exchange] registers exchange data with the aclk registers"
 proc aclk_gap {} {
-  expr {[exchange_arrival slow] - [mean_clock_arrival aclk slow]}
+  expr {[exchange_arrival slow] - [mean_clock_arrival aclk slow] +
+    [exchange_arrival fast] - [mean_clock_arrival aclk fast]}
 }
 set port_net [[$block findBTerm s_axi_aclk] getNet]
 set loads [lmap term [$port_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]

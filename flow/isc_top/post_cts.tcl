@@ -31,7 +31,7 @@ estimate_parasitics -placement
 # The tree builder balances the clock pins of the lanes against the top's registers, while the
 # lanes' own registers sit a lane tree further on. A chain of buffers ahead of the register tree
 # gives the top's registers that delay too, and a chain ahead of the aclk tree balances it against
-# the clk registers that it exchanges data with. Both chains are sized at the slow corner.
+# the clk registers that it exchanges data with. Both chains are sized on SS and FF together.
 source [file join [file dirname [info script]] balance_trees.tcl]
 
 # A buffer at the gate_ready pin

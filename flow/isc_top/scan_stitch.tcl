@@ -172,16 +172,27 @@ foreach chain $order {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set lane [$block findInst [lindex $lanes [expr {$chain / 2}]]]
   set lane_out [$lane findITerm "scan_out\[[expr {$chain % 2}]\]"]
-  # Follow the lane's scan_out through the buffers that placement may have added to the port
+  # Take out the buffers that timing-driven placement put between the lane's scan_out and the port
+  # They follow the old route to the port, so the chain would run to the south edge and back.
   set net [$lane_out getNet]
   set depth 0
-  while {$net ne "NULL" && [$scan_out getNet] ne $net && $depth < 16} {
+  while {$net ne "NULL" && [$scan_out getNet] ne $net && $depth < 32} {
     set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
     if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       break
     }
-    set net [[[lindex $loads 0] getInst] findITerm Y]
-    set net [$net getNet]
+    set buffer [[lindex $loads 0] getInst]
+    set output [[$buffer findITerm Y] getNet]
+    foreach term [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] {
+      $term disconnect
+      $term connect $net
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
     incr depth
   }
   if {$net eq "NULL" || [$scan_out getNet] ne $net} {
