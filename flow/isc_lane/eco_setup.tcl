@@ -20,3 +20,8 @@ set ::eco_input_max {scan_en 2950}
 # With only the nets beside new or moved cells rerouted, lane run 20's ECO stopped in detailed
 # routing with DRT-1231 on an SE pin of a flop that the repair had not touched.
 set ::eco_reroute all
+
+# Port registers more than 30 ps early get a buffer at their clock pin
+# Sign-off allows 41.7 ps between a port register's clock and the mean (lane run 20: 45.0 ps on
+# u_row_writer/word_capture[5] at SS).
+set ::eco_port_skew 1

@@ -25,6 +25,10 @@ if {[info exists ::eco_input_max]} {
     puts "ECO: $port timed with an input delay of $delay ps"
   }
 }
+# Registers on port paths far from the mean clock arrival, where the level's PRE_ECO_TCL asks
+if {[info exists ::eco_port_skew] && $::eco_port_skew} {
+  source [file join [file dirname [info script]] port_register_skew.tcl]
+}
 report_worst_slack -min
 report_tns -min
 
