@@ -100,8 +100,10 @@ proc balance {label net loads prefix gap} {
       incr added $count
       continue
     }
-    # Take back the last buffers of an overshooting chain, but never its first
-    for {set index 0} {$index < -$count && $added > 1} {incr index} {
+    # Take back the last buffers of an overshooting chain, the first too if need be
+    # The first buffer also drives the old load's wire, so it can add more than the whole gap
+    # (run 20: one buffer for 14.1 ps left u_lane3's pin 42.2 ps past its target).
+    for {set index 0} {$index < -$count && $added > 0} {incr index} {
       set driver [lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [$term getInst] : [continue]}}] 0]
       set input [[$driver findITerm A] getNet]
       foreach term [input_loads $net] {
@@ -112,6 +114,9 @@ proc balance {label net loads prefix gap} {
       odb::dbNet_destroy $net
       set net $input
       incr added -1
+    }
+    if {$added == 0} {
+      break
     }
   }
   estimate_parasitics -placement
@@ -367,9 +372,11 @@ proc exchange_arrival {corner} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 puts "Balance: [llength $::exchange] registers exchange data with the aclk registers"
+# The aclk chain is sized at SS alone: its crossings to clk are setup-critical at SS, while hold
+# at FF is left to the hold repair (run 20, sized on both corners: aclk 27 ps behind its partners
+# at SS and -10.6 ps of setup on req_index to the control registers after the trees).
 proc aclk_gap {} {
-  expr {[exchange_arrival slow] - [mean_clock_arrival aclk slow] +
-    [exchange_arrival fast] - [mean_clock_arrival aclk fast]}
+  expr {2 * ([exchange_arrival slow] - [mean_clock_arrival aclk slow])}
 }
 set port_net [[$block findBTerm s_axi_aclk] getNet]
 set loads [lmap term [$port_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]

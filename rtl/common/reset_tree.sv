@@ -9,6 +9,7 @@ module reset_tree (
   output logic [3:0] column_rst_n,
   output logic       ingress_rst_n,
   output logic       hub_rst_n,
+  output logic       decision_rst_n,
   output logic       control_rst_n,
   output logic       axi_rst_n
 );
@@ -33,6 +34,7 @@ module reset_tree (
     column3_rst_n <= pin_rst_n;
     ingress_rst_n <= pin_rst_n;
     hub_rst_n <= pin_rst_n;
+    decision_rst_n <= pin_rst_n;
     control_rst_n <= pin_rst_n;
   end
 

@@ -58,20 +58,22 @@ module isc_top (
   logic [7:0] lane_rst_n;
   logic       ingress_rst_n;
   logic       hub_rst_n;
+  logic       decision_rst_n;
   logic       control_rst_n;
   logic       axi_rst_n;
 
   reset_tree u_reset_tree (
-    .clk           (clk),
-    .s_axi_aclk    (s_axi_aclk),
-    .rst_n         (rst_n),
-    .s_axi_aresetn (s_axi_aresetn),
-    .pin_rst_n     (pin_rst_n),
-    .column_rst_n  (column_rst_n),
-    .ingress_rst_n (ingress_rst_n),
-    .hub_rst_n     (hub_rst_n),
-    .control_rst_n (control_rst_n),
-    .axi_rst_n     (axi_rst_n)
+    .clk            (clk),
+    .s_axi_aclk     (s_axi_aclk),
+    .rst_n          (rst_n),
+    .s_axi_aresetn  (s_axi_aresetn),
+    .pin_rst_n      (pin_rst_n),
+    .column_rst_n   (column_rst_n),
+    .ingress_rst_n  (ingress_rst_n),
+    .hub_rst_n      (hub_rst_n),
+    .decision_rst_n (decision_rst_n),
+    .control_rst_n  (control_rst_n),
+    .axi_rst_n      (axi_rst_n)
   );
 
   assign lane_rst_n = {column_rst_n, column_rst_n};
@@ -437,7 +439,7 @@ module isc_top (
 
   decision u_decision (
     .clk            (clk),
-    .rst_n          (hub_rst_n),
+    .rst_n          (decision_rst_n),
     .sel_valid      (sel_valid),
     .sel_score      (sel_score),
     .sel_event      (sel_event),
