@@ -370,35 +370,214 @@ Port                   Dir  Use
 Floorplan
 ---------
 
-The lane is a rectangle sized so that its synthesized, scan-inserted cells,
-taps and SRAMs fill 54% of its core. The ten SRAMs stand in facing pairs, pin
-edge to pin edge, across logic channels that open onto the MAC array, with the
-image and feature banks nearest the array and the weight banks beside the
-weight fetch. Crop, configuration and result logic sits along the north pin
-edge. Lanes route on M1 to M6 and carry supply pins on M6.
+One lane outline of 231.66 x 94.23 um is placed eight times in a top die of
+1133.514 x 235.17 um. The lane's width follows from its SRAMs and its height
+from its cell area. The top's size follows from the lane, the channels, the
+PLL keep-out and the spine. The figures below come from the floorplan scripts
+(``flow/isc_lane/geometry.tcl`` and ``floorplan.tcl``,
+``flow/isc_top/geometry.tcl``) and their reports on the current netlists.
+The placement site is 0.054 x 0.27 um.
 
-The die is a rectangle. Lane 0 sits at the west end of the south row, lanes 1
-to 3 are packed against the east edge with 12 um channels, and the north row
-is mirrored about the x axis (MX) and aligned column by column. A 45 x 45 um
-PLL keep-out, centred one third of the die width from the west corner on the
-south edge, lies in a control column between lane columns 0 and 1, with the
-two clock pins on its north edge. It carries placement and routing blockages
-on M1 to M7. A horizontal spine between the rows holds the hub (dispatcher,
-result select, decision) at its midpoint. The control column holds the clock
-roots and the AXI block in its south part and the row ingress in its north
-part. The top routes on M1 to M7 and its grid is an M8 and M9 mesh that
-reaches the lanes' M6 straps through M7 vias.
+Lane
+~~~~
+
+Each memory is a ``fakeram_256x64`` of 16.72 x 42 um with all its pins on
+one long edge, on M4. The ten banks stand along the south edge of the core in
+five pairs. The two banks of a pair face each other pin edge to pin edge
+across a logic channel. The west bank is mirrored (MY), so that its pins face
+east, and the east bank is upright (R0), so that its pins face west. From west
+to east the pairs are weight 0 and 1, image 0 and 1, image 2 and 3, feature 0
+and 1, and feature 2 and 3. The weight pair lies under the configuration pins
+and the weight fetch. The image and feature pairs lie under the MAC array, so
+that the tile fetch, which reads four banks of one kind each cycle, can sit
+between the two groups. Each channel opens north onto the logic above the
+SRAMs.
+
+The channel is 12 um between pin edges, rounded up so that the east bank
+starts on a site. 16.72 + 12 = 28.72 um becomes 532 sites (28.728 um), which
+leaves a channel of 12.008 um. Cell rows stop 2 um short of each SRAM edge,
+which leaves 8.008 um of each channel's width to cells. These are logic
+channels, not plain channels.
+
+A pair is 2 x 16.72 + 12.008 = 45.448 um wide. Pairs repeat every 45.468 um
+(the pair width rounded up to 842 sites). The banks of neighbouring pairs
+therefore stand back to back, 0.020 um apart. The core is 4 x 45.468 +
+45.448 = 227.32 um wide, rounded up to 4,210 sites (227.34 um). A margin of 8
+rows (2.16 um) surrounds the core. It is also a whole number of sites (40)
+and of M4 tracks (45), which keeps the M4 pins of the banks, flush with the
+core's south edge, on track. The die is 227.34 + 2 x 2.16 = 231.66 um wide.
+
+The core height is set so that the synthesized, scan-inserted cells, the taps
+and the SRAMs fill 54% of the core. Synthesis gives 30,174 cells of 3,674.7
+um2, 3,153 of them flops. The floorplan step first swaps every flop for a scan
+flop (SDFH), which brings the cells to 3,904.6 um2.
+
+======================================  ==============
+Contents                                Area (um2)
+======================================  ==============
+Cells, scan flops in place              3,904.6
+SRAMs, 10 x 16.72 x 42                  7,022.4
+Taps, about 2,740 of 0.029 um2          79.9
+Total                                   11,006.9
+======================================  ==============
+
+The taps are estimated from the rows. The 162 rows beside the SRAMs ((42 + 2)
+/ 0.27, rounded down) get an endcap at each end in each of the five channels,
+which is 1,620. The 171 rows above get two endcaps and, in the platform's
+checkerboard at 25 um, a tap every 50 um, which is 171 x (2 + 227.34 / 50) =
+1,119.5. Then 11,006.9 / (0.54 x 227.34) = 89.66 um, rounded up to 333 rows,
+gives a core height of 89.91 um, filled to 53.8%. Because the number of rows
+above the SRAMs depends on the height, the script repeats the sum three times.
+The die is 89.91 + 2 x 2.16 = 94.23 um tall, and its area is 21,829.3 um2.
+Tapcell inserted 1,970 endcaps and 774 taps (80.0 um2 in all). After placement the lane holds 29,630
+cells of 3,858.3 um2, and cells, taps and SRAMs fill 53.6% of the core.
+
+All signal pins, the clock included, are M5 pins on the north edge, which
+faces the spine. The configuration pins lie over the weight pair, the crop
+pins over the image pairs and the result pins over the feature pairs. The
+clock pin is at the middle of the edge (x = 115.83 um), with the reset, test
+and scan pins beside it, so that the lane's tree grows from its centre. Lanes
+route on M1 to M6 and carry supply pins on M6.
+
+Top
+~~~
+
+Lanes 0 to 3 form the south row in R0, with their pins facing north. Lanes 4
+to 7 form the north row, mirrored about the x axis (MX) so that their pins
+face south. Both rows face the spine between them. The die keeps the lane's
+edge margin of 8 rows (2.16 um).
+
+The spine's height is set by the wires between the hub and the lanes. Each
+lane has 153 pins that serve it alone (result, take, start, idle and scan).
+The other 159 pins (crop word and event, configuration, reset, test mode and
+scan enable) are buses and controls that run once along each half of the
+spine. With the hub at the midpoint, each half carries four lanes' pins and
+one copy of the shared ones, 4 x 153 + 159 = 771 wires. The horizontal layers
+above the M1 and M2 rails are M4 (0.048 um pitch) and M6 (0.064 um pitch), which
+give 20.83 + 15.63 = 36.46 tracks per um of height. Half of those tracks are
+counted, because the hub's logic routes in the spine too. Then 771 / (0.5
+x 36.46) = 42.29 um, rounded up to 157 rows, gives a spine of 42.39 um.
+
+The die is 2 x 2.16 + 2 x 94.23 + 42.39 = 235.17 um tall, and the north row
+starts at y = 2.16 + 94.23 + 42.39 = 138.78 um.
+
+The width is set by the PLL keep-out. It is 45 x 45 um, on the south edge,
+centred a third of the die width (W) from the west corner. Lane 0 sits at the
+west end of the south row. Lanes 1 to 3 are packed against the east edge, with
+plain channels of 11.988 um between them (12 um rounded down to 222 sites). A
+plain channel's width must also separate the keep-out from the lane east of
+it, so its east edge at W / 3 + 22.5 + 11.988 must not pass the west edge of
+lane 1 at W - 2.16 - 3 x 231.66 - 2 x 11.988. Solved for W:
+
+    W = 4.5 x 231.66 + 3 x 11.988 + 1.5 x (22.5 + 11.988) + 1.5 x 2.16 = 1133.406 um
+
+W is rounded up to a multiple of three sites (0.162 um), so that W / 3 lies
+on the site grid, which gives 1133.514 um. The die area is 266,568.5 um2. The
+keep-out is then centred on 1133.514 / 3 = 377.838 um and spans x = 355.338 to
+400.338 um and y = 0 to 45 um. West of it, 121.5 um lie between lane 0's east
+edge (233.82 um) and the keep-out, and that room holds the AXI block.
+
+Each lane's x is rounded down to a multiple of 0.432 um, the common grid of
+the M5 tracks (0.048 um) and the sites (0.054 um). Off the tracks the router
+finds no access point for some lane pins. The columns therefore start at
+2.16, 412.128, 655.776 and 899.424 um. The channels between columns 1, 2 and 3
+stay 11.988 um, the gap between the keep-out and lane 1 closes to 11.79 um,
+and lane 3 ends 0.27 um short of the core's east edge.
+
+The keep-out holds a placement blockage and routing obstructions on M1 to M7.
+The rows that cross it are cut to keep taps and endcaps out of it. The M8 and
+M9 grid passes over it. The ``clk`` and ``s_axi_aclk`` pins sit on its north
+edge at x = 376.860 and 378.828 um, 1 um either side of its centre on the
+track grid, where the PLL outputs leave it.
+
+The control column is the space between lane columns 0 and 1, from x = 233.82
+to 412.128 um over the full die height. The spine runs across the die from y
+= 96.39 to 138.78 um. Their blocks are placed as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Block
+     - Place (um)
+     - Reason
+   * - row ingress
+     - fenced, x 235.8 to 410.1, y 138.78 to 233.01
+     - under the 180 ``row_`` pins on the north edge
+   * - AXI slave and control registers
+     - fenced, x 235.8 to 353.3, y 2.16 to 96.39
+     - over the ``s_axi_``, reset, test and scan pins on the south edge, west
+       of the keep-out
+   * - clock root buffers
+     - above the keep-out, left free of the fences
+     - next to the clock pins
+   * - decision queue, and the logic from ``gate_ready`` to its registers
+     - fenced, x 971.35 to 1131.35, in the spine
+     - ``gate_ready`` enables every queue register in the cycle it arrives,
+       after a 330 ps input budget
+   * - dispatcher, crop broadcast, result select and decision logic
+     - not fenced, placed along the spine around its midpoint
+     - between the lanes that they serve
+
+The 56 ``gate_`` pins are on the east edge within the spine's height. The top
+routes on M1 to M7. Its grid is an M8 and M9 mesh that reaches the lanes' M6
+straps through M7 vias.
 
 Clock structure
 ---------------
 
-The clock enters at the keep-out, drives a root buffer in the control column,
-and runs up the column into a balanced trunk along the spine to each lane's
-clock pin and the top's register groups. Each lane builds its own tree from its
-pin. The top's tree targets the lanes' insertion delay from their timing
-views, so the registers on both sides of a lane port see the same mean arrival.
-``aclk`` has its own short tree in the control column, matched to the core
-registers that it exchanges data with.
+Both clocks enter at the keep-out's north edge. The tree builder gives
+``clk`` two trees, one to the eight lane clock pins and one (``clk_regs``) to
+the top's registers, and ``s_axi_aclk`` a short tree to the AXI-side
+registers in the control column. A trunk net, which drives only tree buffers,
+gets twice the spacing on M2 to M7 and twice the width on M7. M6 keeps the
+minimum width, because an M6 width of an even multiple of the minimum breaks
+the M6.W.3 rule.
+
+Each lane builds its own tree from its clock pin. The lane's timing views
+give the tree's insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``, and the top targets the mean of the two:
+
+======  =======================  =======================  ========
+Corner  ``min_clock_tree_path``  ``max_clock_tree_path``  Mean
+======  =======================  =======================  ========
+SS      194.9 ps                 277.9 ps                 236.4 ps
+FF      127.0 ps                 185.6 ps                 156.3 ps
+======  =======================  =======================  ========
+
+These are read from the current lane views and are estimates, because the
+lane's trees load the SRAMs' clock pins, whose view is typical only. The top's
+balance step (``flow/isc_top/balance_trees.tcl``) reads them again on each
+run.
+
+After the tree builder, the balance step reshapes the top's trees as follows:
+
+1. The tree builder's delay buffers are removed. It sizes them from a model of
+   a buffer's delay that is far too small on this kit, so they can add
+   nanoseconds instead of the lanes' insertion delay.
+2. Register-tree leaves that hang on a distant branch behind wire buffers are
+   given a new branch buffer at their centre, driven from the same net as
+   their nearest last-level branch.
+3. Every lane clock pin but the latest gets a chain ahead of it, sized to the
+   latest pin's arrival. This runs twice, because a chain also loads the
+   branch that drives its neighbours.
+4. A chain ahead of the ``clk_regs`` tree delays the top's registers to the
+   lanes' mean register arrival, which is each lane pin's arrival plus the
+   mean insertion delay above, averaged over the eight lanes. The registers
+   on both sides of a lane port then see the same mean arrival.
+5. A chain between the ``s_axi_aclk`` port and its tree brings the mean
+   ``aclk`` register arrival to the mean arrival of the ``clk`` registers that
+   exchange data with ``aclk`` registers, through logic in either direction.
+   The other ``clk`` registers do not count.
+
+A chain is a string of ``BUFx4_ASAP7_75t_L`` buffers placed at its load. Each
+chain is sized on the sum of its SS and FF gaps, because a buffer chain is
+about twice as fast at FF as at SS, while the wires that it balances are not.
+Sized on the sum, the two corners miss by about the same amount in opposite
+directions. A chain starts with one buffer and grows in up to four rounds, each
+sized by the mean delay of the buffers added so far, until the summed gap is
+less than half a buffer. An overshooting chain gives back buffers, but never
+its first. A summed gap below 10 ps gets no chain.
 
 Port budgets
 ------------
@@ -419,6 +598,40 @@ control column for the configuration bus. The crop and configuration buses
 carry one register stage per lane pair in the spine and far lanes' results
 one repeater.
 
-The static IR drop limit of 3% per rail is shared as 0.5% inside the lane and
-2.5% for the top's grid. Each active SRAM counts at no less than 1.5 mW. SLVT
-cells stay at or under 35% of the cells at each level.
+Power
+-----
+
+The static IR drop limit is 3% of the 0.7 V supply per rail, 21 mV from a
+bump to any cell. Because the drops of the two levels add, the limit is
+shared. The lane keeps 0.5% (3.5 mV), from its M6 supply pins to its cells.
+The top's grid gets 2.5% (17.5 mV), from the bumps to the lanes' M6 straps and
+to the top's cells. The top takes the larger share because it carries the
+current of all eight lanes from bumps 50 um apart, while a lane's grid carries
+only the current of one lane, over a few microns from an M6 strap. The SRAMs
+alone, at 1.5 mW each, draw 15 mW a lane, 21 mA at 0.7 V, and the eight lanes
+draw 120 mW, 171 mA, through the top's grid.
+
+==========  ==========================================  ==========================
+Level       Grid                                        Fed from
+==========  ==========================================  ==========================
+lane        M1 and M2 rails, M5 straps 0.12 um wide     the top's M7 straps, where
+            every 2.7 um, M6 straps 0.288 um wide       they cross the M6 straps
+            every 5.4 um (the supply pins)
+top         M5 and M6 straps every 10.8 um, M7, M8      16 um bumps, one every
+            and M9 straps (0.544, 1.6 and 1.6 um        50 um in each direction
+            wide) every 10.8 um                         per rail, ``VSS`` offset
+                                                        half a pitch from ``VDD``
+==========  ==========================================  ==========================
+
+The lane's M5 straps are at half the M6 pitch. At the full pitch the lane's
+share was exceeded at the north mouth of the weight pair's channel, where the
+weight clock tree and hold buffers gather.
+
+Every active SRAM counts at no less than 1.5 mW. The kit's view charges 1.345
+pJ on each clock edge, which is 2 x 1.345 pJ x 1.2 GHz = 3.2 mW for an SRAM
+clocked in every cycle. That is above the floor, and nothing is added to the
+view. An SRAM whose bank group's clock gate is closed draws no clock power.
+Because the view is typical only, the power and IR drop figures are
+estimates.
+
+SLVT cells stay at or under 35% of the cells at each level.
