@@ -25,3 +25,9 @@ foreach net [$block getNets] {
     $net rename "[$net getName]_q"
   }
 }
+
+# Route every signal net again from its guides after the repair
+# With only the nets beside new or moved cells rerouted, run 20's ECO stopped in detailed routing
+# with DRT-1231 on the SI pin of a flop that the repair had not touched
+# (u_control_regs/transit_delay[27]), as lane run 20's did.
+set ::eco_reroute all

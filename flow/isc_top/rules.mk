@@ -93,16 +93,14 @@ $(top_stamps)/detail_route.done: $(top_stamps)/detail_route.hash
 	$(call orfs,isc_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Top slew, setup and hold repair on the routed database, on extracted parasitics, in two rounds
+# Top slew, setup and hold repair on the routed database, on extracted parasitics
 # Its detailed routing runs alone too, and gets the eight threads (run 16's hold ECO took over 20
-# minutes a pass at four). The second round repairs what the first round's routing undid (run 19,
-# one round: 58 pins over the slew limit on hub nets that it routed again).
+# minutes a pass at four). The ECO routes every net again (see eco_setup.tcl), about 40 minutes,
+# so it runs once; eco_hold.tcl takes ECO_DB_IN, ECO_SPEF and ECO_DB_OUT for a second round.
 $(eval $(call stage,isc_top,eco,detail_route,route,flow/scripts/eco_hold.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl @PRE_ECO_TCL,$(top_results)/5_route.odb))
 $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	$(call top_run,extract_spef.tcl,5_4_extract) EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=5_route_extracted.spef
-	$(call top_run,eco_hold.tcl,5_4_eco) NUM_CORES=$(NUM_CORES) ECO_DB_OUT=5_4_eco.odb
-	$(call top_run,extract_spef.tcl,5_5_extract) EXTRACT_DB=5_4_eco.odb EXTRACT_SPEF=5_4_eco_extracted.spef
-	$(call top_run,eco_hold.tcl,5_5_eco) NUM_CORES=$(NUM_CORES) ECO_DB_IN=5_4_eco.odb ECO_SPEF=5_4_eco_extracted.spef
+	$(call top_run,eco_hold.tcl,5_4_eco) NUM_CORES=$(NUM_CORES)
 	touch $@
 
 # Top finish: final database, netlist and GDS with the lanes merged in
