@@ -83,7 +83,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/displacement.tcl
 export ADDITIONAL_GDS = $(LANE_GDS)
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
-export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/via_resistance.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 export PRE_ECO_TCL = $(TOP_FLOW_DIR)/eco_setup.tcl
 # Detailed routing stops after 30 iterations, so that a tail of a few violations does not run the
 # router's 64 iterations (run 14: 164 violations after 15 iterations, still falling slowly).

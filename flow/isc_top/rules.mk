@@ -104,7 +104,7 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	touch $@
 
 # Top finish: final database, netlist and GDS with the lanes merged in
-$(eval $(call stage,isc_top,final,eco,final,@ADDITIONAL_GDS @PRE_FINAL_REPORT_TCL,$(top_results)/6_final.gds))
+$(eval $(call stage,isc_top,final,eco,final,@ADDITIONAL_GDS @PRE_FINAL_REPORT_TCL flow/scripts/via_resistance.tcl,$(top_results)/6_final.gds))
 $(top_stamps)/final.done: $(top_stamps)/final.hash
 	$(top_orfs) do-finish
 	$(top_orfs) do-gds
