@@ -32,7 +32,7 @@ lane_report = $(call lane_run,report_timing.tcl,$(2)_$(3)) CORNERS=$(3) REPORT_D
   REPORT_FILE=$(lane_reports)/$(2)_timing_func_$(3).txt
 
 # Lane synthesis
-$(eval $(call stage,isc_lane,synth,,synth,@VERILOG_FILES @SDC_FILE,$(lane_results)/1_synth.odb,$(SYNTH_DONT_USE)))
+$(eval $(call stage,isc_lane,synth,,synth,@VERILOG_FILES @SDC_FILE constraints/isc_lane/budgets.tcl,$(lane_results)/1_synth.odb,$(SYNTH_DONT_USE)))
 $(lane_stamps)/synth.done: $(lane_stamps)/synth.hash
 	rm -f $(lane_results)/clock_period.txt
 	$(call orfs,isc_lane) $(SYNTH_DONT_USE) do-yosys-canonicalize do-yosys do-1_synth

@@ -104,8 +104,8 @@ Second review
    * - S4
      - Output budgets leave little room for the clock insertion delay, so ``row_ready`` and the ``gate_`` outputs may fail after the trees are built.
      - serious
-     - Not settled yet. The port registers' arrivals are measured once both levels have clock trees.
-     - top timing after the clock tree (later run); listed in signoff/pending
+     - No change needed. The budgets count from the mean clock arrival at the registers, and the trees hold the port registers near that mean. On the routed top of run 20 every ``gate_`` and ``row_ready`` output meets its budget in both modes: setup at SS at least +54.4 ps (``gate_valid``) and at FF +224.3 ps, hold at SS at least +151.9 ps and at FF +82.7 ps (``gate_time``).
+     - sign-off run of top run 20, output setup and hold items
    * - S5
      - Weights written just after the classifier was disabled mixed old and new weights in lanes that were still computing.
      - serious

@@ -570,14 +570,35 @@ After the tree builder, the balance step reshapes the top's trees as follows:
    exchange data with ``aclk`` registers, through logic in either direction.
    The other ``clk`` registers do not count.
 
-A chain is a string of ``BUFx4_ASAP7_75t_L`` buffers placed at its load. Each
-chain is sized on the sum of its SS and FF gaps, because a buffer chain is
-about twice as fast at FF as at SS, while the wires that it balances are not.
-Sized on the sum, the two corners miss by about the same amount in opposite
-directions. A chain starts with one buffer and grows in up to four rounds, each
-sized by the mean delay of the buffers added so far, until the summed gap is
-less than half a buffer. An overshooting chain gives back buffers, but never
-its first. A summed gap below 10 ps gets no chain.
+A chain is a string of ``BUFx4_ASAP7_75t_L`` buffers placed at its load. The
+lane pin and register chains are sized on the sum of their SS and FF gaps,
+because a buffer chain is about twice as fast at FF as at SS, while the wires
+that it balances are not. Sized on the sum, the two corners miss by about the
+same amount in opposite directions. The ``aclk`` chain is sized at SS alone,
+because its crossings to ``clk`` are setup paths at SS, and hold at FF is left
+to the hold repair. A chain starts with one buffer and grows in up to four
+rounds, each sized by the mean delay of the buffers added so far, until the gap
+is less than half a buffer. An overshooting chain gives back buffers, its first
+one too. A gap below 10 ps gets no chain.
+
+Allowed clock spread
+~~~~~~~~~~~~~~~~~~~~
+
+Every lane port budget counts from the mean clock arrival at the lane's own
+registers, and the top's side of the port is timed from its own registers.
+Sign-off holds the registers on a level's port paths within 5% of the period
+of that level's mean arrival (41.7 ps at 1.2 GHz), so that a budget written
+against the mean holds for each of them. The same window is applied across the
+lane boundary, at SS and at FF, in flat timing of all eight instances:
+
+* the eight lanes' mean register arrivals lie within 41.7 ps of one another,
+  so that one budget set, written from the worst instance, fits the others
+  to within the window that sign-off already allows inside a level, and
+* each lane's mean lies within 41.7 ps of the mean of the top's ``clk``
+  registers, so that the registers on the two sides of a lane port are at
+  most 2 x 41.7 = 83.3 ps apart, 10% of the period.
+
+``scripts/flat_timing.sh`` measures both and fails when either is exceeded.
 
 Port budgets
 ------------

@@ -38,3 +38,31 @@ top     1133.514 x 235.170     1129.194 x 230.850     see README
 The lane's utilization counts its standard cells and SRAMs over the core, after routing and
 the hold ECO, without filler or decap cells (scripts/check_lane_floorplan.tcl on the final
 database).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``24f7661``
+     - near-lane scores masked beside their capture registers a cycle ahead
+     - run 19 sign-off: -63.1 ps at SS from ``due[2]`` to ``sel_score[124]`` (53 endpoints)
+   * - ``24f7661``
+     - upper bit of ``compare_class`` written as the constant it is
+     - run 19 ``rtl`` check: synthesis took ``compare_class[1][2]`` as 1, the RTL register had no reset
+   * - ``24f7661``
+     - ``scan_in`` to the lanes and the lanes' ``scan_out`` to the ports in the RTL
+     - run 19 ``equiv``: the stitch rewired the lanes' ``scan_in`` pins
+   * - ``c6920d0``
+     - reset branch of its own for the decision
+     - run 20 global routing: -108.7 ps at SS on ``hub_rst_n`` through 583 um of wire
+
+Each change ran the bench, coverage and mutants again at the top (``signoff run --only
+lock,design,bench,coverage,mutants``): 13 bench runs pass, lines 99.76% and branches 99.35%,
+27 of 30 and 18 of 20 mutants caught, the same survivors as runs/bench_mutants.rst lists. The
+six-cycle assertion holds in the bench run ``lanes``. The first three are in top run 20; the
+reset branch is not built yet.

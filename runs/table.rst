@@ -37,10 +37,15 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  O
      cells
 15   ECO: slew, setup (scan_en on    GDS        +20.5     0         +3.6       0         0    4,212.7    32,881
      its shift budget), then hold
+20   scan enable tree; ECO routes    GDS        +25.0     0         +6.9       0         0    4,193.9    32,847
+     every net again
 ===  ==============================  =========  ========  ========  =========  ========  ===  =========  ======
 
-Run 15 is the current lane, and passes its whole sign-off run; run 14 missed it on shift setup
-(-18.7 ps) and scan-enable slew (runs/isc_lane_route.rst for runs 13 to 15). Runs 14 and 15 take
+Run 20 is the current lane. It misses its whole sign-off run on one port register's clock skew
+(45.0 ps against 41.7 ps), which run 15 passed; run 14 missed it on shift setup (-18.7 ps) and
+scan-enable slew (runs/isc_lane_route.rst for runs 13 to 15, runs/isc_run20.rst for run 20). Lane
+runs take the number of the top run that they feed from run 20 on, so there are no lane runs 16
+to 19. Runs 14 and 15 take
 area and cells from the sign-off run. Runs 1 to 9 are at ``OC_WIDTH`` 8 unless stated. The records
 give the details: the synthesis record for runs 1, 7, 8 and 9, the scan record for run 3, the
 scan enable record for runs 4 and 5, and the placement record for runs 10 and 11. Runs 5 and

@@ -38,8 +38,9 @@ paths="${FLAT_PATHS:-20}"
 session_timeout="${FLAT_TIMEOUT:-1200}"
 jobs="${FLAT_JOBS:-2}"
 [ "$jobs" -ge 1 ] && [ "$jobs" -le 2 ] || fail "FLAT_JOBS must be 1 or 2"
-spread_limit="${FLAT_LANE_SPREAD_PS:-50}"
-offset_limit="${FLAT_LANE_OFFSET_PS:-50}"
+# The specification's clocking section allows 5% of the clk period (41.7 ps) both ways.
+spread_limit="${FLAT_LANE_SPREAD_PS:-41.7}"
+offset_limit="${FLAT_LANE_OFFSET_PS:-41.7}"
 for limit in "$spread_limit" "$offset_limit"; do
     [[ "$limit" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "FLAT_LANE_SPREAD_PS and FLAT_LANE_OFFSET_PS must be numbers of ps, not '$limit'"
 done

@@ -56,13 +56,19 @@ pick_spef() {
 
 # Add the SDC of each mode and note the files it sources
 # A sourced file must be an installed one outside the checkout, since only then does the copy
-# read the same without the checkout.
+# read the same without the checkout. The one exception is the lane's port budgets, which its
+# SDCs find beside themselves, so budgets.tcl is copied beside the copies.
 installed=()
 add_sdc() {
     local level=$1 mode=$2 file="constraints/$1/$2.sdc" sourced
     add "$level/sdc/$mode.sdc" "$root/$file"
     [ -s "$file" ] || return 0
     while read -r sourced; do
+        if [[ "$sourced" == '$budget_file' ]]; then
+            [ -s "constraints/$level/budgets.tcl" ] || fail "$file sources its budgets, and constraints/$level/budgets.tcl is missing"
+            [ "$mode" = func ] && add "$level/sdc/budgets.tcl" "$root/constraints/$level/budgets.tcl"
+            continue
+        fi
         if [[ "$sourced" != /* || "$sourced" == "$root"/* || "$sourced" == *[\$[]* ]]; then
             fail "$file sources '$sourced', which a copy cannot resolve"
         fi

@@ -199,7 +199,9 @@ foreach mode $modes {
     foreach {key title directions interface_modes pattern} $interfaces {
         if {$mode ni $interface_modes} continue
         foreach direction $directions {
-            if {$initial} {
+            # The top times its scan ports over six core cycles in func, so flat timing gives
+            # no single-cycle figure for the test ports there, and they keep their first budget.
+            if {$initial || ($mode eq "func" && $key eq "test")} {
                 dict set results $mode $key $direction max [list [dict get $before $mode] - - - - -]
                 dict set results $mode $key $direction min [list 0 - - - - -]
                 continue
@@ -296,6 +298,11 @@ dict for {mode interface_results} $results {
             foreach side {max min} {
                 lassign [dict get $sides $side] budget figure corner instance pin point
                 set previous [expr {$side eq "max" ? [before_text [dict get $before $mode]] : 0}]
+                if {$figure eq "-"} {
+                    lappend table_rows [list $title $direction $mode -$side $previous [budget_text $budget] \
+                        kept - - - -]
+                    continue
+                }
                 lappend table_rows [list $title $direction $mode -$side $previous [budget_text $budget] \
                     [format %.1f $figure] [dict get {slow SS fast FF} $corner] $instance "``$pin``" "``$point``"]
             }
@@ -346,7 +353,10 @@ The rebudget takes the worst instance of each interface and sets:
   figure minus $hold_margin ps, rounded down to the whole ps.
 
 ``scan_en`` is held at 0 in ``func``, so it is budgeted in ``shift`` only. In
-``func`` it keeps the budget of the test ports.
+``func`` it keeps the budget of the test ports. The top times its scan ports
+over six core cycles in ``func``, so flat timing gives no single-cycle figure
+for the test ports in that mode, and they keep their first budget there
+(``kept`` in the table).
 
 "
 if {$initial} {
@@ -392,7 +402,7 @@ dict for {mode interface_results} $results {
             foreach side {max min} {
                 lassign [dict get $sides $side] budget figure corner instance pin point
                 append line [format "  -%s %8s" $side [budget_text $budget]]
-                if {!$initial} { append line [format " (%s %s %s/%s)" [format %.1f $figure] [dict get {slow SS fast FF} $corner] $instance $pin] }
+                if {!$initial && $figure ne "-"} { append line [format " (%s %s %s/%s)" [format %.1f $figure] [dict get {slow SS fast FF} $corner] $instance $pin] }
             }
             say $line
         }

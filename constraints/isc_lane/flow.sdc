@@ -26,41 +26,48 @@ set_load 2 [all_outputs]
 source /opt/signoff/sdc.tcl
 set lane_edge [at_mean_arrival clk]
 
-# Both sides of every lane port are registers, so each side starts with 55% of the period,
-# written from the farthest lane of each interface.
-set budget [expr {0.55 * $clk_period}]
+# Port budgets
+# budgets.tcl, written by scripts/rebudget.tcl from flat timing, sits beside this file. The flow
+# reads a copy of this file from its results folder, so there it is found through ISC_FLOW_SDC.
+set budget_file [file join [file dirname [info script]] budgets.tcl]
+if {![file exists $budget_file] && [info exists ::env(ISC_FLOW_SDC)]} {
+    set budget_file [file join [file dirname $::env(ISC_FLOW_SDC)] budgets.tcl]
+}
+source $budget_file
+set budgets [dict get $lane_budgets func]
 
 # Crop bus, from the hub
 set crop_inputs [get_ports {crop_valid crop_word[*] crop_take crop_start crop_event[*]}]
-set_input_delay -max $budget {*}$lane_edge $crop_inputs
-set_input_delay -min 0 {*}$lane_edge $crop_inputs
+set_input_delay -max [dict get $budgets crop input max] {*}$lane_edge $crop_inputs
+set_input_delay -min [dict get $budgets crop input min] {*}$lane_edge $crop_inputs
 
 # Result bus, to the hub
 set result_outputs [get_ports {res_valid res_score[*] res_event[*]}]
-set_input_delay -max $budget {*}$lane_edge [get_ports res_ready]
-set_input_delay -min 0 {*}$lane_edge [get_ports res_ready]
-set_output_delay -max $budget {*}$lane_edge $result_outputs
-set_output_delay -min 0 {*}$lane_edge $result_outputs
+set_input_delay -max [dict get $budgets result input max] {*}$lane_edge [get_ports res_ready]
+set_input_delay -min [dict get $budgets result input min] {*}$lane_edge [get_ports res_ready]
+set_output_delay -max [dict get $budgets result output max] {*}$lane_edge $result_outputs
+set_output_delay -min [dict get $budgets result output min] {*}$lane_edge $result_outputs
 
 # Configuration bus, from the control column
 set config_inputs [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
-set_input_delay -max $budget {*}$lane_edge $config_inputs
-set_input_delay -min 0 {*}$lane_edge $config_inputs
+set_input_delay -max [dict get $budgets config input max] {*}$lane_edge $config_inputs
+set_input_delay -min [dict get $budgets config input min] {*}$lane_edge $config_inputs
 
 # Status
-set_output_delay -max $budget {*}$lane_edge [get_ports lane_idle]
-set_output_delay -min 0 {*}$lane_edge [get_ports lane_idle]
+set_output_delay -max [dict get $budgets status output max] {*}$lane_edge [get_ports lane_idle]
+set_output_delay -min [dict get $budgets status output min] {*}$lane_edge [get_ports lane_idle]
 
 # Reset branch, from the top's reset tree
-set_input_delay -max $budget {*}$lane_edge [get_ports rst_n]
-set_input_delay -min 0 {*}$lane_edge [get_ports rst_n]
+set_input_delay -max [dict get $budgets reset input max] {*}$lane_edge [get_ports rst_n]
+set_input_delay -min [dict get $budgets reset input min] {*}$lane_edge [get_ports rst_n]
 
 # Test ports
+# scan_en has no func budget of its own, since the func sign-off mode holds it at 0.
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay -max $budget {*}$lane_edge $test_inputs
-set_input_delay -min 0 {*}$lane_edge $test_inputs
-set_output_delay -max $budget {*}$lane_edge [get_ports {scan_out[*]}]
-set_output_delay -min 0 {*}$lane_edge [get_ports {scan_out[*]}]
+set_input_delay -max [dict get $budgets test input max] {*}$lane_edge $test_inputs
+set_input_delay -min [dict get $budgets test input min] {*}$lane_edge $test_inputs
+set_output_delay -max [dict get $budgets test output max] {*}$lane_edge [get_ports {scan_out[*]}]
+set_output_delay -min [dict get $budgets test output min] {*}$lane_edge [get_ports {scan_out[*]}]
 
 # Scan enable
 # test_mode and scan_en stay free here, unlike in the sign-off modes, so that placement and

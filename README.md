@@ -9,84 +9,85 @@ AXI4-Lite on a 2:1 clock. The design targets ASAP7 at 1.2 GHz: one hardened lane
 partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 (`isc_top`), 80 SRAMs in all.
 
-![Routed lane (lane run 13, before the denser M5 straps): ten SRAMs in facing pairs along the south edge, the MAC array and post-processing above them](runs/isc_lane_final.png)
+![Routed top (run 20): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
-![Routed top (run 19): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
-
-**Status: not signed off.** The lane passes its whole `signoff run` (SIGNOFF PASS, lane run 15).
-The top is built to GDS with sixteen scan chains, clock trees balanced against the lanes,
-detailed routing with no violation and a setup and hold ECO on the routed database (run 19);
-its whole `signoff run` completed in both modes at SS, TT and FF and is not signed off: setup and hold misses in the hub and on the scan enable, slew on hub nets, a buffer whose supply pins were left on no net (so no IR drop analysis), the lanes' rewired scan inputs in the equivalence checks, and 38 DRC markers on the clock trunks' double-width M6. Each stands in signoff/pending with its figure.
+**Status: not signed off.** Lane run 20 and top run 20 are built to GDS, each with a whole
+`signoff run` in both modes at SS, TT and FF. The lane fails only one port register's clock skew
+(45.0 ps against 41.7 ps). The top fails setup on its `aclk` to `clk` paths (-29.1 ps), hold on
+`row_data` inputs (-13.4 ps), slew on 6 crop-bus pins and one port register's clock skew by
+0.3 ps. Flat timing closes the scan shift mode but not the functional one, because the lanes'
+clocks end 101 ps apart at SS after routing, so the lane port budgets are not rebudgeted yet.
+Each miss stands in signoff/pending with its figure. The figures below are from the builds of
+commit `ef061be` (lane flow `210a80d`, top ECO `90d891e`, finish `bd232bb`); later commits hold
+fixes that are not built yet.
 
 ## Targets and results
 
-Lane figures are from the whole sign-off run of lane run 15 on commit `019f0cb`. Top figures
-are from run 19 on commit `019f0cb` (its whole sign-off run and flat timing with lane run 15).
+Lane figures are from the whole sign-off run of lane run 20. Top figures are from the whole
+sign-off run of top run 20 and from flat timing of both (runs/isc_run20.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 1.2 GHz (833.3 ps) | setup +20.5 ps at SS, hold +3.6 ps at FF (func); setup +37.8 ps at SS (shift) | lane run 15 sign-off, runs/signoff.csv |
-| Core clock, top | 1.2 GHz (833.3 ps) | func: setup -63.1 ps at SS (53 endpoints, result selection), hold -15.9 ps at FF (179 endpoints, lane result captures); shift: setup -2,033 ps at SS on `scan_en` (open) | top run 19, runs/isc_top_final.rst |
-| Flat timing across both levels | no failing path | all eight lanes, flat with both levels' SPEF: func setup -63.1 ps at SS, hold -13.4 ps at FF; shift setup -2,136.8 ps at SS on `scan_en` (open) | scripts/flat_timing.sh |
+| Core clock, lane | 1.2 GHz (833.3 ps) | func: setup +25.0 ps at SS, hold +6.9 ps at FF; shift: setup +1,593.7 ps at SS | lane run 20 sign-off |
+| Core clock, top | 1.2 GHz (833.3 ps) | func: setup -29.1 ps at SS (48 endpoints, `aclk` to `clk`), hold -13.4 ps at FF (68 endpoints, `row_data` inputs); shift: setup met, hold -13.4 ps at FF (open) | top run 20 sign-off |
+| Flat timing across both levels | no failing path | all eight lanes with both levels' SPEF: func setup -118.5 ps at SS (configuration bus into lanes 0 and 4), hold -13.4 ps at FF; shift setup +818.8 ps at SS, hold +2.2 ps at SS (open) | scripts/flat_timing.sh, run 20 |
+| Lane clock spread, flat | 41.7 ps between lanes and to the top | 101.3 ps between lanes, lane 4 81.0 ps before the top at SS; 46.8 ps and 30.3 ps at FF (open) | scripts/flat_timing.sh, run 20 |
+| Lane instance port slack | none negative | doc/instance_slack.rst: func setup at SS -118.5 ps (lane 4), -116.5 ps (lane 0), -1.7 ps (lane 7), the rest positive; hold at FF +4.2 ps at worst | scripts/instance_slack.tcl, run 20 |
 | Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload` |
 | Decision after the lane's result | 6 cycles | 6 far lanes, 5 near lanes (assertion) | bench `+test=lanes` |
 | Sustained cell interval | 5,920 cycles | 5,595 | bench `+test=workload` |
-| Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 32,881 placed and routed (taps and fill aside) | lane run 15 sign-off, scripts/check_slvt.tcl |
-| Top own cells (planned 15,000) | 30,000 | 23,074 synthesized, 31,749 routed (taps and fill aside) | top run 19 |
-| Lane utilization | 54% | 55.4% routed (lane run 15), 53.6% placed | lane sign-off, scripts/check_lane_floorplan.tcl |
+| Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 32,847 placed and routed (taps and fill aside) | lane run 20 sign-off |
+| Top own cells (planned 15,000) | 30,000 | 31,826 routed (taps and fill aside) | top run 20, scripts/check_slvt.tcl |
+| Lane utilization | 54% | 55.3% routed, 53.6% placed | lane run 20 sign-off |
 | Plain channels | 12 um | 11.99 um between lanes, 11.79 um beside the keep-out | `make top-check` |
-| SLVT share | 35% a level | lane 24.6% (run 15, final); top 12.5% (run 19, final) | scripts/check_slvt.tcl |
-| Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs (lane run 15, top run 19), runs/rtl_freeze.rst |
+| SLVT share | 35% a level | lane 24.7%, top 11.0% (final) | scripts/check_slvt.tcl, run 20 |
+| Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs, run 20 |
 | Mutants caught | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | runs/bench_mutants.rst |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.240% VDD (run 15); top not analysed in run 19 (a buffer's supply pins on no net; fixed in the flow at `780b6c7`, not yet run); a probe on a copy of run 19 with those pins connected by script read 1.66% VDD, 1.84% VSS | sign-off runs |
-| Power | none set | lane 20.0 mW; top 177.9 mW, of which the eight lanes 160.0 mW (run 19) | sign-off runs |
-| Scan chains | every chain shifts | lane 2 x 1,576 flops; top 16 chains of 1,908 to 2,039 flops (each through one lane chain) all shift on the final netlists (top run 19 with lane run 15) | scripts/sim_scan_shift.sh |
-| DRC, LVS (metal trace) | clean | lane clean (antennas not judged: the kit has no antenna rules); top: no router violation, LVS metal trace clean, 38 markers of M6.W.3 (an M6 width an even multiple of the minimum, on the trunks' double-width rule; open) (run 19) | sign-off runs |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.211% VDD; top 1.57% VDD, 1.74% VSS | sign-off runs, run 20 |
+| Power | none set | lane 19.9 mW | lane run 20 sign-off |
+| Scan chains | every chain shifts | lane 2 x 1,576 flops; top 16 chains of 1,692 to 2,160 flops, each starting with one lane chain, all shift on the final netlists | scripts/sim_scan_shift.sh, run 20 |
+| Scan enable | shift timing met | a tree of 3 levels at each level: port to the latest SE pin 341 ps in the lane (about 2.1 ns before); shift setup met at both levels and flat | runs/isc_run20.rst |
+| Output budgets (review S4) | met | every `gate_` and `row_ready` output: setup at least +54.4 ps at SS, hold at least +82.7 ps at FF | top run 20 sign-off |
+| DRC, LVS (metal trace) | clean | lane clean; top: no router violation, LVS metal trace clean, DRC_TOP_DRC | sign-off runs, run 20 |
 
 ## What is closed and what is open
 
-Closed at the lane: the clock tree from its pin, routing with no overflow and no DRC marker,
-the ECO on the routed database (slew, setup with `scan_en` on its shift budget, hold), the GDS,
-the abstract (LEF, GDS, and Liberty written one corner per run from constraints without a
-driving cell), and a whole sign-off run in both modes at SS, TT and FF that passes. The lane's
-IR drop is closed by M5 straps every 2.7 um (0.579% before, 0.240% after).
+Closed in this pass (runs/isc_run20.rst): the scan enable at both levels, now a buffer tree from
+the port (shift setup +1,593.7 ps in the lane, met at the top and flat, where run 19 missed by
+2,033 ps); the result selection, whose near-lane scores are masked beside their capture
+registers (`sel_score` +290.0 ps at SS, run 19 -63.1 ps); hold on the lanes' result captures
+(+8.2 ps at FF, run 19 -15.9 ps); the trunks' M6 width (no M6.W.3 marker); the `gate_ready`
+pin buffer's supplies and the top's IR drop (1.57% and 1.74%); equivalence and the RTL check at
+the top, with every lane pin keeping its synthesized driver (the earlier `tool:` row is gone);
+review S4 on the output budgets. The lane's clock pins are balanced against each other and
+the top's register tree against the lanes, with every chain sized on SS and FF together.
 
-At the top: sixteen scan chains, each threading one lane chain, with a lockup latch behind the
-`s_axi_aclk` flops; the clock trees, with the register tree delayed to meet the lanes'
-registers, `aclk` balanced against the registers it exchanges data with, and far leaves given
-a branch of their own (the top's register arrivals spread 118.9 ps at SS in flat timing of run 19, against about 290 ps in run 16); the
-`gate_ready` logic beside its pins; the trunks' double width kept to M6 and M7, with which the
-router converges (no violation after six passes); the ECO on the routed database. The RTL is
-frozen. Own scripts for the scan shift, flat timing with clock skew and slew, routed layers and
-keep-out, and SLVT share exist, and each was seen to fail on a bad input.
+Open, each in signoff/pending with its figure: the lanes' clock spread after routing (101.3 ps
+at SS, the tree being balanced on placement parasitics), and with it flat setup on the
+configuration bus into lanes 0 and 4; the lane rebudget, which waits for that; `aclk` to `clk`
+setup at the top (-29.1 ps, `aclk` sized on both corners, fixed in the flow); `row_data` input
+hold (-13.4 ps at FF) and the row ingress registers' clock skew (41.97 ps); 6 slew pins on the
+crop bus (381.4 ps); one lane port register's clock skew (45.0 ps, a buffer at its clock pin in
+the lane's ECO, fixed in the flow).
 
-Open, each listed in signoff/pending with its figure: at the top (run 19), setup in the result selection
-(-63.1 ps at SS) and hold on the lanes' result captures (-15.9 ps at FF), which the ECO's
-sizing-only setup repair and its second routing left; slew on 58 hub pins (465.5 ps at SS
-against 320 ps); the scan enable, which reaches the SE pins through chains of slew buffers at
-both levels and misses the shift period by 2.0 ns at SS (no fanout limit applies, so the
-repairs chain buffers rather than build a tree); the `gate_ready` pin buffer's supply pins,
-left on no net (fixed in the flow, not yet run), and so the top's IR drop; the lanes' scan
-inputs, rewired by the stitch, in the equivalence checks, and a register that synthesis took
-as a constant (`compare_class[1][2]`) in the RTL check; 38 DRC markers of M6.W.3 on the clock trunks, whose double width on M6 is an even multiple of the minimum. Across both levels: the lanes' clock
-arrivals differ by up to 144 ps between lanes at SS (195.1 ps over all clk registers), the
-rebudget of the lane ports, and the review finding S4 on the gate and row-ready output
-budgets.
-
-The next pass builds a scan enable tree at both levels (a fanout limit in the flow
-constraints), gives the top's ECO a slew repair and a second round, balances the lanes' clock
-pins, gives the trunks an M6 width that the deck accepts, and runs the top from its clock
-trees with the supply fix.
+The next pass balances the lane clock pins again on routed parasitics, builds both levels with
+the fixes committed after run 20 (the decision's own reset branch, `aclk` sized at SS, the lane's
+port-register buffer), rebudgets the lane ports once from the resulting flat run, and closes
+again with that set.
 
 ## RTL freeze and frozen outlines
 
 The RTL is frozen at commit `492489b` (tag `rtl-freeze`). An RTL change from here needs
 a reason from a report, a review finding or a failing test, named in its commit
-(runs/rtl_freeze.rst). The outlines below are the frozen goals.
+(runs/rtl_freeze.rst). Three top changes have been made since, each with the bench, coverage
+and mutants run again: the near-lane score offers, the constant upper bit of the compared
+class and the lane scan pins joined to the ports (commit `24f7661`, from run 19's sign-off
+run), and the decision's own reset branch (commit `c6920d0`, from run 20's global routing).
+The outlines below are the frozen goals of the locked limits (`die_area_um2`).
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
-| lane | 231.660 x 94.230 | 227.340 x 89.910 | 55.4% (cells and SRAMs, routed, lane run 15) |
+| lane | 231.660 x 94.230 | 227.340 x 89.910 | 55.3% (cells and SRAMs, routed, lane run 20) |
 | top | 1133.514 x 235.170 | 1129.194 x 230.850 | 68.9% routed (sign-off run of run 19; cells, taps and lanes over the core) |
 
 ## Layout
