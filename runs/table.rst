@@ -94,8 +94,19 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      ECO killed (out of memory)      route                                        9 extra
 19   lane run 15, setup and hold     GDS        -63.1     -669.0       -15.9      0 after   0    4,664.3    31,749
      ECO                                                                          7 extra
+20t  new RTL, scan enable tree,      clock      -807.0    -7,099.5     -0.8       n/a       n/a  n/a        n/a
+     lane-first chains, lane pin     tree
+     chains (trial, lane run 15)
+20   lane run 20; chains from the    GDS        -29.1     -429.6       -13.4      0 after   0    n/a        31,826
+     nearest lane, trees sized on                                                 12 extra
+     SS and FF, ECO with slew
+     repair routing every net
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
+Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices
+of flops for the chains (its -807.0 ps is a chain hop from a lane to a flop 1 mm away); run 20
+gives its sign-off run's figures (setup at SS and hold at FF, functional mode) and its top cell
+count from scripts/check_slvt.tcl; runs/isc_run20.rst has both.
 The records give the details: runs/isc_top_placeholder.rst for runs 1 to 3,
 runs/isc_top_queue.rst for runs 4 to 8 and runs/isc_top_place.rst for runs 9 to 11 and runs/isc_top_rtlfix.rst for runs 11 and 12.
 runs/isc_top_route.rst records runs 13 to 15, runs/isc_top_final.rst runs 16 to 19. Runs 16 to
