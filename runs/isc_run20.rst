@@ -204,8 +204,13 @@ Port register clock skew               within 41.7 ps           41.97 ps (2 of 2
 Equivalence                            lane scan pins differ    pass (6 of 6)
 RTL check                              compare_class            pass
 Power grid                             buffer on no net         pass
-Static IR drop                         not analysed             pass (within 2.5%)
+Static IR drop                         not analysed             1.57% VDD, 1.74% VSS
+DRC                                    38 M6.W.3 markers        clean
+Power                                  177.9 mW                 178.5 mW
 =====================================  =======================  =======================
+
+The run also fails ``levels``, since the lane's own report fails, and ``record``, since
+runs/signoff.csv still holds run 19's figures.
 
 Output budgets (review S4): every ``gate_`` and ``row_ready`` output meets its budget in both
 modes, setup at SS at least +54.4 ps (``gate_valid``) and hold at FF at least +82.7 ps

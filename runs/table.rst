@@ -97,7 +97,7 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
 20t  new RTL, scan enable tree,      clock      -807.0    -7,099.5     -0.8       n/a       n/a  n/a        n/a
      lane-first chains, lane pin     tree
      chains (trial, lane run 15)
-20   lane run 20; chains from the    GDS        -29.1     -429.6       -13.4      0 after   0    n/a        31,826
+20   lane run 20; chains from the    GDS        -29.1     -429.6       -13.4      0 after   0    4,692.4    31,826
      nearest lane, trees sized on                                                 12 extra
      SS and FF, ECO with slew
      repair routing every net

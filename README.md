@@ -37,18 +37,18 @@ sign-off run of top run 20 and from flat timing of both (runs/isc_run20.rst).
 | Decision after the lane's result | 6 cycles | 6 far lanes, 5 near lanes (assertion) | bench `+test=lanes` |
 | Sustained cell interval | 5,920 cycles | 5,595 | bench `+test=workload` |
 | Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 32,847 placed and routed (taps and fill aside) | lane run 20 sign-off |
-| Top own cells (planned 15,000) | 30,000 | 31,826 routed (taps and fill aside) | top run 20, scripts/check_slvt.tcl |
+| Top own cells (planned 15,000) | 30,000 | 23,932 synthesized, 31,826 routed (taps and fill aside) | top run 20 sign-off, scripts/check_slvt.tcl |
 | Lane utilization | 54% | 55.3% routed, 53.6% placed | lane run 20 sign-off |
 | Plain channels | 12 um | 11.99 um between lanes, 11.79 um beside the keep-out | `make top-check` |
 | SLVT share | 35% a level | lane 24.7%, top 11.0% (final) | scripts/check_slvt.tcl, run 20 |
 | Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs, run 20 |
 | Mutants caught | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | runs/bench_mutants.rst |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.211% VDD; top 1.57% VDD, 1.74% VSS | sign-off runs, run 20 |
-| Power | none set | lane 19.9 mW | lane run 20 sign-off |
+| Power | none set | lane 19.9 mW; top 178.5 mW with its eight lanes | sign-off runs, run 20 |
 | Scan chains | every chain shifts | lane 2 x 1,576 flops; top 16 chains of 1,692 to 2,160 flops, each starting with one lane chain, all shift on the final netlists | scripts/sim_scan_shift.sh, run 20 |
 | Scan enable | shift timing met | a tree of 3 levels at each level: port to the latest SE pin 341 ps in the lane (about 2.1 ns before); shift setup met at both levels and flat | runs/isc_run20.rst |
 | Output budgets (review S4) | met | every `gate_` and `row_ready` output: setup at least +54.4 ps at SS, hold at least +82.7 ps at FF | top run 20 sign-off |
-| DRC, LVS (metal trace) | clean | lane clean; top: no router violation, LVS metal trace clean, DRC_TOP_DRC | sign-off runs, run 20 |
+| DRC, LVS (metal trace) | clean | lane clean; top clean (no marker beyond a stock block's, run 19's 38 M6.W.3 markers gone), no router violation, LVS metal trace clean | sign-off runs, run 20 |
 
 ## What is closed and what is open
 
