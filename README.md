@@ -119,7 +119,8 @@ signed off.
     make lane-final      # the lane to GDS: tree, routing, ECO, finish
     make lane-abstract   # the lane's LEF, GDS and Liberty for the top
     make top-final       # the top to GDS with the lanes merged in
-    make signoff         # both levels to GDS, signoff on each, then the own checks
+    make signoff         # both levels to GDS, signoff on each, the own checks, the hand-off views
+    make handoff         # the hand-off views in build/handoff (doc/integration.rst)
     make lane-check top-check
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
