@@ -17,3 +17,26 @@ foreach region [$block getRegions] {
   puts "Released region [$region getName]"
   odb::dbRegion_destroy $region
 }
+
+# Move cells out of the PLL keep-out
+# Timing-driven global placement left six repair buffers inside the keep-out's hard blockage in
+# run 20, which detailed placement moved out only later. They go to the row above its north edge
+# here, so that the placed design never holds a cell in the keep-out.
+set dbu [$block getDbUnitsPerMicron]
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  if {[$blockage isSoft] || [$area getDX] != 45 * $dbu || [$area getDY] != 45 * $dbu} {
+    continue
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] ||
+        [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} {
+      continue
+    }
+    $inst setLocation [$box xMin] [expr {[$area yMax] + 270}]
+    incr moved
+  }
+  puts "Keep-out: $moved cells moved to its north edge"
+}
