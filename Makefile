@@ -118,14 +118,21 @@ $(lane_stamps)/final.done: $(lane_stamps)/final.hash
 LANE_VIEWS ?= final
 lane_view_stage := $(if $(filter placed,$(LANE_VIEWS)),place,final)
 lane_view_source := $(if $(filter placed,$(LANE_VIEWS)),ABSTRACT_SOURCE=3_place)
-$(eval $(call stage,isc_lane,abstract,$(lane_view_stage),generate_abstract,@TYPICAL_LIB_FILES,$(LANE_LEF)))
+$(eval $(call stage,isc_lane,abstract,$(lane_view_stage),generate_abstract,@TYPICAL_LIB_FILES flow/scripts/clock_insertion.tcl,$(LANE_LEF)))
+# $(call lane_insertion,CORNER): the mean clock arrival at the lane's registers, for the top's tree
+lane_insertion = $(if $(lane_view_source),echo "$(1) view" > $(BUILD)/isc_lane/abstract/isc_lane_insertion_$(1).txt,\
+  $(call lane_run,clock_insertion.tcl,insertion_$(1)) CORNERS=$(1) INSERTION_DB=$(lane_results)/6_final.odb \
+  INSERTION_SDC=$(PROJECT_ROOT)/constraints/isc_lane/func.sdc INSERTION_SPEF=$(lane_results)/6_final.spef \
+  INSERTION_FILE=$(BUILD)/isc_lane/abstract/isc_lane_insertion_$(1).txt)
 $(lane_stamps)/abstract.done: $(lane_stamps)/abstract.hash
 	mkdir -p $(dir $(LANE_LEF))
 	rm -f $(LANE_GDS)
 	$(call orfs,isc_lane) $(lane_view_source) CORNERS=slow do-generate_abstract
 	cp $(lane_results)/isc_lane_slow.lib $(LANE_LIB_SLOW)
+	$(call lane_insertion,slow)
 	$(call orfs,isc_lane) $(lane_view_source) CORNERS=fast do-generate_abstract
 	cp $(lane_results)/isc_lane_fast.lib $(LANE_LIB_FAST)
+	$(call lane_insertion,fast)
 	$(call orfs,isc_lane) $(lane_view_source) CORNERS=typical do-generate_abstract
 	cp $(lane_results)/isc_lane_typical.lib $(LANE_LIB_TYPICAL)
 	cp $(lane_results)/isc_lane.lef $(LANE_LEF)

@@ -123,9 +123,23 @@ proc balance {label net loads prefix gap} {
   puts [format "Balance %s: %d buffers, %.1f ps left" $label $added [$gap]]
 }
 
-set ::slow_insertion [lane_insertion $::env(LANE_LIB_SLOW)]
-set ::fast_insertion [lane_insertion $::env(LANE_LIB_FAST)]
-puts [format "Lane insertion delay from the views: %.1f ps slow, %.1f ps fast" $::slow_insertion $::fast_insertion]
+# The lane's mean register arrival behind its clock pin, measured on its routed database by the
+# abstract stage; 'view' there (views of the placed lane, in continuous integration) means the
+# Liberty view's midpoint. Run 20 used the midpoint, 236.4 ps at SS against a mean of 268.7 ps.
+proc lane_mean_insertion {file lib_file corner} {
+  set text [string trim [read [set stream [open $file]]][close $stream]]
+  if {$text eq "$corner view"} {
+    return [lane_insertion $lib_file]
+  }
+  if {![regexp "^$corner (\[0-9.\]+)\$" $text -> value] || $value <= 0} {
+    error "balance: no $corner insertion in $file ('$text')"
+  }
+  return $value
+}
+set ::slow_insertion [lane_mean_insertion $::env(LANE_INSERTION_SLOW) $::env(LANE_LIB_SLOW) slow]
+set ::fast_insertion [lane_mean_insertion $::env(LANE_INSERTION_FAST) $::env(LANE_LIB_FAST) fast]
+puts [format "Lane insertion delay: %.1f ps slow, %.1f ps fast (views' midpoints %.1f and %.1f ps)" \
+  $::slow_insertion $::fast_insertion [lane_insertion $::env(LANE_LIB_SLOW)] [lane_insertion $::env(LANE_LIB_FAST)]]
 
 # Take out the tree builder's own delay buffers
 # It sizes them from its own model of a buffer's delay, which is far too small on this kit, so
@@ -268,6 +282,14 @@ proc pin_arrival_sum {pin_name} {
 set lane_names [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "isc_lane" ? [$inst getName] : [continue]}
 }]]
+# Every lane first gets one buffer at its pin, so that the routed top's ECO (eco_clock_trim.tcl)
+# can trim each lane's chain on extracted parasitics by changing only the chain's own short nets.
+# In run 20 the pins of lanes 0 and 4, behind one long wire and no chain, came 119.9 ps before
+# those of lanes 2 and 6 after routing, where the placement estimate had them 42 ps apart.
+foreach name $lane_names {
+  set term [[$block findInst $name] findITerm clk]
+  delay_chain [$term getNet] [list $term] 1 ${name}_clk_balance
+}
 estimate_parasitics -placement
 # Run twice, since a chain also loads the branch that drives its neighbours. The target is fixed
 # for a pass, so that an overshoot shows as a negative gap rather than as a new latest pin.

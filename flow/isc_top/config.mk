@@ -72,6 +72,10 @@ export HOLD_SLACK_MARGIN = 10
 # their insertion delay, but far too much (138 delay buffers, 3.9 ns late). balance_trees.tcl
 # replaces those buffers with a chain sized by timing.
 export LANE_LIB_SLOW LANE_LIB_FAST
+# The lane's mean register arrival behind its clock pin at SS and FF, from its routed database
+LANE_INSERTION_SLOW ?= $(PROJECT_DIR)/build/isc_lane/abstract/isc_lane_insertion_slow.txt
+LANE_INSERTION_FAST ?= $(PROJECT_DIR)/build/isc_lane/abstract/isc_lane_insertion_fast.txt
+export LANE_INSERTION_SLOW LANE_INSERTION_FAST
 
 # Routing and finish
 # The repair after global routing buffers long result nets inside the lanes' outlines and then

@@ -31,3 +31,9 @@ foreach net [$block getNets] {
 # with DRT-1231 on the SI pin of a flop that the repair had not touched
 # (u_control_regs/transit_delay[27]), as lane run 20's did.
 set ::eco_reroute all
+
+# Clock trim on the extracted parasitics, ahead of the repairs (eco_clock_trim.tcl)
+set ::eco_scripts [list [file join [file dirname [info script]] eco_clock_trim.tcl]]
+
+# Port registers more than 30 ps early get a buffer at their clock pin, as in the lane
+set ::eco_port_skew 1

@@ -12,6 +12,12 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Time on the routed database's parasitics, the same at both corners
+# Every net is first estimated from placement, and the extracted parasitics are read over those
+# estimates: a net that a repair creates or changes is then timed on its estimate, where with no
+# estimate at all it had no wire (EST-0027 in run 20's top ECO, whose new nets then came out of
+# the reroute with 6 pins over the slew limit). A probe on run 20's top showed the extracted
+# parasitics of the nets left alone still in place after repair_design and the hold repair.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$eco_spef
 }
@@ -28,6 +34,13 @@ if {[info exists ::eco_input_max]} {
 # Registers on port paths far from the mean clock arrival, where the level's PRE_ECO_TCL asks
 if {[info exists ::eco_port_skew] && $::eco_port_skew} {
   source [file join [file dirname [info script]] port_register_skew.tcl]
+}
+# Scripts that the level's PRE_ECO_TCL names (::eco_scripts), run on the routed parasitics ahead
+# of the repairs
+if {[info exists ::eco_scripts]} {
+  foreach script $::eco_scripts {
+    source $script
+  }
 }
 report_worst_slack -min
 report_tns -min
@@ -57,8 +70,10 @@ global_route -start_incremental
 # (::eco_setup), ahead of hold
 # Sign-off reads slews up to 7% above the flow's on the same wires (lane run 14: 342.4 ps against
 # 320 ps where the flow saw 4 nets over), so the repair keeps a margin.
+# A level can set its own margin (::eco_slew_margin, in percent).
 if {[info exists ::eco_design] && $::eco_design} {
-  repair_design -slew_margin 15 -cap_margin 15 -verbose
+  set slew_margin [expr {[info exists ::eco_slew_margin] ? $::eco_slew_margin : 15}]
+  repair_design -slew_margin $slew_margin -cap_margin 15 -verbose
 }
 if {[info exists ::eco_setup] && $::eco_setup} {
   report_worst_slack -max

@@ -1,0 +1,228 @@
+# Clock trim on the routed top, on extracted parasitics, ahead of the ECO's repairs
+
+# The trees are balanced after clock tree synthesis on placement estimates, whose wires are far
+# slower than the routed ones: in run 20 the pins of lanes 0 and 4, driven over one long wire
+# and no chain, came 119.9 ps (SS) before those of lanes 2 and 6, behind eight chain buffers,
+# where the estimate had put them 42 ps apart. Here each lane's chain is trimmed to bring the
+# mean arrival at its registers (clock pin plus the lane's own mean insertion) to the mean at the
+# top's registers, and each port register of the top that is more than 30 ps late gets a buffer
+# of its own beside it. The edits touch the clock nets at the lanes' pins and at a few leaves;
+# the extracted parasitics are read again afterwards, so that every net that kept its wires is
+# timed on them.
+
+if {[info commands ::clock_arrival::measure] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set ::trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Mean insertion behind a lane's clock pin, from the lane's own routed database
+proc trim_insertion {file corner} {
+  set text [string trim [read [set stream [open $file]]][close $stream]]
+  if {![regexp "^$corner (\[0-9.\]+)\$" $text -> value] || $value <= 0} {
+    error "clock trim: no $corner insertion in $file ('$text')"
+  }
+  return $value
+}
+set insertion [dict create slow [trim_insertion $::env(LANE_INSERTION_SLOW) slow] \
+  fast [trim_insertion $::env(LANE_INSERTION_FAST) fast]]
+
+proc trim_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  if {![dict exists $arrival clk $corner]} {
+    error "clock trim: no clk arrival at $pin_name at $corner"
+  }
+  sta::time_sta_ui [dict get $arrival clk $corner]
+}
+proc trim_loads {net} {
+  lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}
+}
+proc trim_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+set top [dict create]
+foreach corner {slow fast} {
+  dict set top $corner [mean_clock_arrival clk $corner]
+}
+puts [format "Clock trim: top clk registers at %.1f ps (SS) and %.1f ps (FF); lane insertion %.1f and %.1f ps" \
+  [dict get $top slow] [dict get $top fast] [dict get $insertion slow] [dict get $insertion fast]]
+
+# Delay of a chain buffer that drives another, SS and FF summed
+set delays {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_lane\d+_clk_balance} $name]} {
+    continue
+  }
+  set loads [trim_loads [[$inst findITerm Y] getNet]]
+  if {[llength $loads] != 1 || ![regexp {_clk_balance} [[[lindex $loads 0] getInst] getName]]} {
+    continue
+  }
+  lappend delays [expr {[trim_arrival $name/Y slow] - [trim_arrival $name/A slow] +
+    [trim_arrival $name/Y fast] - [trim_arrival $name/A fast]}]
+}
+if {[llength $delays] == 0} {
+  error "clock trim: no lane chain buffer drives another"
+}
+set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+puts [format "Clock trim: a chain buffer adds %.1f ps, SS and FF summed (%d buffers)" $step [llength $delays]]
+
+# Chain buffers of a lane, from its clock pin backwards
+proc lane_chain {lane} {
+  set chain {}
+  set net [[[[ord::get_db_block] findInst $lane] findITerm clk] getNet]
+  while {1} {
+    set driver [trim_driver $net]
+    if {$driver eq "NULL" || ![string match ${lane}_clk_balance* [$driver getName]] ||
+        [llength [trim_loads $net]] != 1} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Lane chains
+set lane_names [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "isc_lane" ? [$inst getName] : [continue]}
+}]]
+set plan {}
+foreach lane $lane_names {
+  set gap 0
+  set offsets {}
+  foreach corner {slow fast} {
+    set mean [expr {[trim_arrival $lane/clk $corner] + [dict get $insertion $corner]}]
+    lappend offsets [expr {$mean - [dict get $top $corner]}]
+    set gap [expr {$gap + [dict get $top $corner] - $mean}]
+  }
+  set chain [lane_chain $lane]
+  set count [expr {int(round($gap / $step))}]
+  # A chain keeps one buffer, so that no net but its own short ones changes
+  if {$count < 0} {
+    set count [expr {max($count, 1 - [llength $chain])}]
+  }
+  lappend plan $lane $count
+  puts [format "Clock trim %s: registers %+.1f ps (SS) and %+.1f ps (FF) from the top's, chain of %d,\
+    %+d buffers" $lane {*}$offsets [llength $chain] $count]
+}
+set added 0
+set removed 0
+foreach {lane count} $plan {
+  set term [[$block findInst $lane] findITerm clk]
+  if {$count > 0} {
+    set net [$term getNet]
+    set chain [lane_chain $lane]
+    if {[llength $chain]} {
+      lassign [[lindex $chain 0] getLocation] x y
+    } else {
+      lassign [$term getAvgXY] found x y
+    }
+    $term disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set name "${lane}_clk_balance_trim_$index"
+      set buffer [odb::dbInst_create $block $::trim_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      incr added
+    }
+    $term connect $net
+  }
+  for {set index 0} {$index < -$count} {incr index} {
+    set last [lindex [lane_chain $lane] 0]
+    set output [[$last findITerm Y] getNet]
+    set input [[$last findITerm A] getNet]
+    $term disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    $term connect $input
+    incr removed
+  }
+}
+puts "Clock trim: $added chain buffers added and $removed removed at the lanes' clock pins"
+
+# Late port registers
+# Run 20's row ingress input registers hung on a leaf of 27 registers that came 61.7 ps after
+# its branch at FF; u_row_ingress/input_data[7] was 42.0 ps after the mean at SS (sign-off allows
+# 41.7), and hold from row_data missed by 13.4 ps at FF, which the ECO's hold repair could not
+# mend within the setup slack. Each group of such registers on one leaf gets a buffer of the
+# leaf's own cell at its centre, driven from the leaf's input net.
+set limit 30.0
+set ::eco_port_skew_procs 1
+source [file join [file dirname [info script]] .. scripts port_register_skew.tcl]
+unset ::eco_port_skew_procs
+set port_registers [dict merge [port_cone $block 1] [port_cone $block 0]]
+lassign [::clock_arrival::measure clk] name pins means
+set groups {}
+dict for {pin corners} $pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![dict exists $port_registers [$inst getName]]} {
+    continue
+  }
+  set worst 0
+  dict for {corner time} $corners {
+    set worst [expr {max($worst, [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]])}]
+  }
+  if {$worst > $limit} {
+    set clock_term [$inst findITerm CLK]
+    dict lappend groups [[$clock_term getNet] getName] $clock_term
+    puts [format "Clock trim: port register %s %.1f ps late" [$inst getName] $worst]
+  }
+}
+set index 0
+dict for {net_name terms} $groups {
+  set leaf [trim_driver [$block findNet $net_name]]
+  if {$leaf eq "NULL" || [[$leaf getMaster] isBlock] || [$leaf findITerm A] eq "NULL"} {
+    puts "Clock trim: the leaf of $net_name is no buffer, left as it is"
+    continue
+  }
+  set x 0
+  set y 0
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] tx ty
+    incr x $tx
+    incr y $ty
+  }
+  set name "clkbuf_port_${index}_clk_regs"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  $buffer setLocation [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block "clknet_port_${index}_clk_regs"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+  }
+  puts "Clock trim: [llength $terms] late port registers of $net_name moved to $name, beside [$leaf getName]"
+  incr index
+}
+
+# Time again on the extracted parasitics of every net that kept its wires, over placement
+# estimates for the new and changed ones (a changed net's extracted parasitics lack its new pins:
+# in a probe on run 20 a buffer put at u_lane0's pin lost the 42 ps of its long net at SS)
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::eco_spef
+}
+foreach corner {slow fast} {
+  set means {}
+  foreach lane $lane_names {
+    lappend means [expr {[trim_arrival $lane/clk $corner] + [dict get $insertion $corner]}]
+  }
+  puts [format "Clock trim at %s: lanes' registers %.1f to %.1f ps, top's %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [mean_clock_arrival clk $corner]]
+}
