@@ -536,19 +536,24 @@ the M6.W.3 rule.
 
 Each lane builds its own tree from its clock pin. The lane's timing views
 give the tree's insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path``, and the top targets the mean of the two:
+``max_clock_tree_path``, but sign-off and flat timing measure a lane's clock as
+the mean arrival at its registers, which lies above the midpoint of the two.
+The lane's abstract stage therefore measures that mean on the lane's final
+database and extracted parasitics, one corner per session
+(``flow/scripts/clock_insertion.tcl``, written to
+``build/isc_lane/abstract/isc_lane_insertion_CORNER.txt``), and the top
+targets it. On lane run 20:
 
-======  =======================  =======================  ========
-Corner  ``min_clock_tree_path``  ``max_clock_tree_path``  Mean
-======  =======================  =======================  ========
-SS      194.9 ps                 277.9 ps                 236.4 ps
-FF      127.0 ps                 185.6 ps                 156.3 ps
-======  =======================  =======================  ========
+======  =======================  =======================  ==================  ==================
+Corner  ``min_clock_tree_path``  ``max_clock_tree_path``  Midpoint            Mean at registers
+======  =======================  =======================  ==================  ==================
+SS      194.9 ps                 277.9 ps                 236.4 ps            268.7 ps
+FF      127.0 ps                 185.6 ps                 156.3 ps            165.6 ps
+======  =======================  =======================  ==================  ==================
 
-These are read from the current lane views and are estimates, because the
-lane's trees load the SRAMs' clock pins, whose view is typical only. The top's
-balance step (``flow/isc_top/balance_trees.tcl``) reads them again on each
-run.
+These are estimates, because the lane's trees load the SRAMs' clock pins,
+whose view is typical only. The top's balance step
+(``flow/isc_top/balance_trees.tcl``) and its ECO read them again on each run.
 
 After the tree builder, the balance step reshapes the top's trees as follows:
 
@@ -558,9 +563,11 @@ After the tree builder, the balance step reshapes the top's trees as follows:
 2. Register-tree leaves that hang on a distant branch behind wire buffers are
    given a new branch buffer at their centre, driven from the same net as
    their nearest last-level branch.
-3. Every lane clock pin but the latest gets a chain ahead of it, sized to the
-   latest pin's arrival. This runs twice, because a chain also loads the
-   branch that drives its neighbours.
+3. Every lane clock pin gets one buffer, then every lane clock pin but the
+   latest gets a chain ahead of it, sized to the latest pin's arrival. This
+   runs twice, because a chain also loads the branch that drives its
+   neighbours. The first buffer gives each lane a chain that the routed top's
+   ECO can trim (below).
 4. A chain ahead of the ``clk_regs`` tree delays the top's registers to the
    lanes' mean register arrival, which is each lane pin's arrival plus the
    mean insertion delay above, averaged over the eight lanes. The registers
@@ -580,6 +587,20 @@ to the hold repair. A chain starts with one buffer and grows in up to four
 rounds, each sized by the mean delay of the buffers added so far, until the gap
 is less than half a buffer. An overshooting chain gives back buffers, its first
 one too. A gap below 10 ps gets no chain.
+
+The balance step works on placement estimates, which are far from the routed
+wires: in run 20 the pins of lanes 0 and 4, behind one long wire and no chain,
+came 119.9 ps before those of lanes 2 and 6 at SS after routing, where the
+estimate had put all eight pins within 42 ps. The routed top's ECO
+(``flow/isc_top/eco_clock_trim.tcl``) therefore measures each lane's mean
+register arrival (pin arrival plus the mean above) on the extracted
+parasitics, at SS and FF, and adds buffers to or takes them from the end of
+that lane's chain by the rounded ratio of its summed gap to the top's mean
+register arrival over the summed delay of a chain buffer. A chain keeps at
+least one buffer, so that only the chain's own short nets change. The same
+step gives each group of the top's port registers that are more than 30 ps
+after the mean on one leaf a buffer of that leaf's cell at the group's centre,
+driven from the leaf's input net.
 
 Allowed clock spread
 ~~~~~~~~~~~~~~~~~~~~
