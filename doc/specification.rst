@@ -598,7 +598,7 @@ parasitics, at SS and FF, and adds buffers to or takes them from the end of
 that lane's chain by the rounded ratio of its summed gap to the top's mean
 register arrival over the summed delay of a chain buffer. A chain keeps at
 least one buffer, so that only the chain's own short nets change. The same
-step gives each group of the top's port registers that are more than 30 ps
+step gives each group of the top's port registers that are more than 20 ps
 after the mean on one leaf a buffer of that leaf's cell at the group's centre,
 driven from the leaf's input net.
 

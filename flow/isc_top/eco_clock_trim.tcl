@@ -5,7 +5,7 @@
 # and no chain, came 119.9 ps (SS) before those of lanes 2 and 6, behind eight chain buffers,
 # where the estimate had put them 42 ps apart. Here each lane's chain is trimmed to bring the
 # mean arrival at its registers (clock pin plus the lane's own mean insertion) to the mean at the
-# top's registers, and each port register of the top that is more than 30 ps late gets a buffer
+# top's registers, and each port register of the top that is more than 20 ps late gets a buffer
 # of its own beside it. The edits touch the clock nets at the lanes' pins and at a few leaves;
 # the extracted parasitics are read again afterwards, so that every net that kept its wires is
 # timed on them.
@@ -158,8 +158,10 @@ puts "Clock trim: $added chain buffers added and $removed removed at the lanes' 
 # its branch at FF; u_row_ingress/input_data[7] was 42.0 ps after the mean at SS (sign-off allows
 # 41.7), and hold from row_data missed by 13.4 ps at FF, which the ECO's hold repair could not
 # mend within the setup slack. Each group of such registers on one leaf gets a buffer of the
-# leaf's own cell at its centre, driven from the leaf's input net.
-set limit 30.0
+# leaf's own cell at its centre, driven from the leaf's input net. The limit is 20 ps: in a trial
+# ECO on run 20 with 30 ps, hold from the row ports still missed by 4.3 ps at FF
+# (u_row_ingress/input_time[3]) after the hold repair.
+set limit 20.0
 set ::eco_port_skew_procs 1
 source [file join [file dirname [info script]] .. scripts port_register_skew.tcl]
 unset ::eco_port_skew_procs
