@@ -21,6 +21,29 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$eco_spef
 }
+# Note each net's pins and each cell's place, to find the wires the repair disturbs
+proc net_pins {net} {
+  lsort [lmap term [$net getITerms] {
+    set inst [$term getInst]
+    list [$inst getName] [[$term getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
+  }]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [$inst getLocation]
+}
+
+# The incremental global route starts ahead of every edit, so that the nets which the clock
+# edits below create get guides too (lane run 21's first ECO left the net of a new clock pin
+# buffer unrouted, and stopped on the check after detailed routing).
+remove_fillers
+global_route -start_incremental
 # Inputs that the level's PRE_ECO_TCL times with another budget (::eco_input_max, port and
 # delay in ps), counted from the mean clock arrival as in the SDC
 if {[info exists ::eco_input_max]} {
@@ -45,27 +68,6 @@ if {[info exists ::eco_scripts]} {
 report_worst_slack -min
 report_tns -min
 
-# Note each net's pins and each cell's place, to find the wires the repair disturbs
-proc net_pins {net} {
-  lsort [lmap term [$net getITerms] {
-    set inst [$term getInst]
-    list [$inst getName] [[$term getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
-  }]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_pins $net]
-  }
-}
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [$inst getLocation]
-}
-
-# Repair hold, then legalize the new buffers among the routed cells
-remove_fillers
-global_route -start_incremental
 # Where the level's PRE_ECO_TCL asks for them, slew and capacitance (::eco_design), then setup
 # (::eco_setup), ahead of hold
 # Sign-off reads slews up to 7% above the flow's on the same wires (lane run 14: 342.4 ps against
@@ -81,6 +83,7 @@ if {[info exists ::eco_setup] && $::eco_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}[expr {
     [info exists ::eco_setup_sequence] ? [list -sequence $::eco_setup_sequence] : {}}]
 }
+# Hold, then legalize the new and resized cells among the routed ones
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
