@@ -187,16 +187,29 @@ chain of ``BUFx4`` buffers at the slow corner:
 * The tree builder's own delay buffers are taken out. It sizes them from a
   model of a buffer's delay that is far too small on this kit, so they added
   nanoseconds instead of the lanes' insertion delay.
-* Each lane's clock pin but the latest gets a chain ahead of it, sized to the
-  latest lane pin's arrival.
+* Each lane's clock pin gets one buffer, and each but the latest then gets a
+  chain ahead of it, sized to the latest lane pin's arrival.
 * The register tree gets a chain ahead of its root, sized so that the mean
   arrival at the top's registers equals the lanes' mean register arrival. That
-  is the arrival at each lane pin plus the mean of the view's
-  ``min_clock_tree_path`` and ``max_clock_tree_path`` (rise), averaged over
-  the eight lanes.
+  is the arrival at each lane pin plus the lane's mean register arrival behind
+  its pin, which the lane's abstract stage measures on the final lane
+  (``build/isc_lane/abstract/isc_lane_insertion_slow.txt`` and ``_fast.txt``),
+  averaged over the eight lanes. The views' ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` give only the spread behind the pin; their midpoint
+  lies about 30 ps below the mean at SS.
 * ``s_axi_aclk`` gets a chain behind its port, sized so that the mean arrival
   at the ``aclk`` registers equals that at the ``clk`` registers they exchange
   data with, in either direction.
+
+These chains are sized on placement estimates, which do not hold after
+routing (run 20: the lanes' pins 42 ps apart on the estimate, 119.9 ps apart at
+SS on the extracted parasitics). The routed top's ECO therefore trims each lane
+pin's chain on the extracted parasitics, by whole buffers, to bring each lane's
+mean register arrival to the mean at the top's registers at SS and FF
+together (``flow/isc_top/eco_clock_trim.tcl``). An integrator who places the
+lane elsewhere balances its clock pin the same way: pin arrival plus the
+measured mean insertion, against the mean arrival at the registers on the
+other side of its ports.
 
 The lane pin chains came after top run 19. In its flat timing the lanes' clock
 pins were up to 144 ps apart at SS, which flat timing saw as skew between the
