@@ -25,3 +25,9 @@ set ::eco_reroute all
 # Sign-off allows 41.7 ps between a port register's clock and the mean (lane run 20: 45.0 ps on
 # u_row_writer/word_capture[5] at SS).
 set ::eco_port_skew 1
+
+# Hold margin of 20 ps
+# Lane run 21's ECO repaired hold to the flow's 10 ps on the parasitics before its reroute, and
+# sign-off then read -1.2 ps at FF on one scan path (u_lane_config/weight_data[59] to
+# u_mac_array/g_pixel[3].g_channel[3].u_mac/drain[12] SI), since every net is routed again.
+set ::eco_hold_margin 20

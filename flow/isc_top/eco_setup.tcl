@@ -37,3 +37,7 @@ set ::eco_scripts [list [file join [file dirname [info script]] eco_clock_trim.t
 
 # Port registers more than 30 ps early get a buffer at their clock pin, as in the lane
 set ::eco_port_skew 1
+
+# Hold margin of 15 ps, 5 ps over the flow's, for the reroute of every net after the repair
+# (lane run 21 lost 11 ps on one scan path that way)
+set ::eco_hold_margin 15

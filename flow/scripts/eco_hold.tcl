@@ -84,7 +84,10 @@ if {[info exists ::eco_setup] && $::eco_setup} {
     [info exists ::eco_setup_sequence] ? [list -sequence $::eco_setup_sequence] : {}}]
 }
 # Hold, then legalize the new and resized cells among the routed ones
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+# A level can ask for a wider hold margin here than in its flow (::eco_hold_margin, in ps), since
+# every net is routed again after this repair.
+set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
 
