@@ -8,13 +8,16 @@ set ::eco_design 1
 set ::eco_setup 1
 
 # scan_en with the shift mode's budget
-# The flow SDC times scan_en over six core cycles (5 ns) behind the functional input budget of
-# 458 ps, while the shift mode gives it 55% of the 5 ns shift period (2,750 ps). The scan enable
-# buffer chain (some 20 buffers deep, 2.1 ns) met the first and missed the second, so the ECO
-# times scan_en with the shift budget. The flow's extraction read that chain fast enough even
-# then (no setup violation in the ECO with 2,750 ps), so the budget carries 200 ps more, about
-# a tenth of the chain, as the slews above carry 15%.
-set ::eco_input_max {scan_en 2950}
+# The flow SDC times scan_en over six core cycles (5 ns) behind the functional input budget,
+# while the shift mode gives it its own budget from constraints/isc_lane/budgets.tcl (2,750 ps
+# at first, 3,667 ps after the rebudget from lane run 21 and top run 21). The scan enable buffer
+# chain of lane run 15 (some 20 buffers deep, 2.1 ns) met the first and missed the second, so the
+# ECO times scan_en with the shift budget. The flow's extraction read that chain fast enough even
+# then (no setup violation in the ECO with 2,750 ps), so the budget carries 200 ps more, about a
+# tenth of that chain, as the slews below carry 15%.
+source [file join [file dirname [info script]] .. .. constraints isc_lane budgets.tcl]
+set ::eco_input_max [dict create scan_en \
+  [expr {[dict get $lane_budgets shift scan_enable input max] + 200}]]
 
 # Route every signal net again from its guides after the repair
 # With only the nets beside new or moved cells rerouted, lane run 20's ECO stopped in detailed
