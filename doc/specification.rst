@@ -560,7 +560,8 @@ After the tree builder, the balance step reshapes the top's trees as follows:
 1. The tree builder's delay buffers are removed. It sizes them from a model of
    a buffer's delay that is far too small on this kit, so they can add
    nanoseconds instead of the lanes' insertion delay.
-2. Register-tree leaves that hang on a distant branch behind wire buffers are
+2. Register-tree leaves that hang on a distant branch behind wire buffers
+   (``wire*`` or ``max_length*``, both from the tree's wire repair) are
    given a new branch buffer at their centre, driven from the same net as
    their nearest last-level branch.
 3. Every lane clock pin gets one buffer, then every lane clock pin but the
@@ -598,9 +599,8 @@ parasitics, at SS and FF, and adds buffers to or takes them from the end of
 that lane's chain by the rounded ratio of its summed gap to the top's mean
 register arrival over the summed delay of a chain buffer. A chain keeps at
 least one buffer, so that only the chain's own short nets change. The same
-step gives each group of the top's port registers that are more than 20 ps
-after the mean on one leaf a buffer of that leaf's cell at the group's centre,
-driven from the leaf's input net.
+step moves each of the top's port registers that is more than 20 ps after the
+mean from its leaf buffer's output to that buffer's input net.
 
 Allowed clock spread
 ~~~~~~~~~~~~~~~~~~~~

@@ -204,7 +204,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set source [driver_inst [[$inst findITerm A] getNet]]
-  if {$source eq "NULL" || ![string match wire* [$source getName]]} {
+  # The wire repair names its buffers wire* or max_length* (run 21: input_data[122] to [127]
+  # 86 ps after the mean at SS behind max_length17223, which this step did not see).
+  if {$source eq "NULL" || ![regexp {^(wire|max_length)} [$source getName]]} {
     continue
   }
   set nearest [lindex [lsort -integer -index 1 [lmap branch $branches {
@@ -247,7 +249,7 @@ while {$again} {
     if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
-    if {![regexp {^(wire|clkbuf_\d+_)} [$inst getName]]} {
+    if {![regexp {^(wire|max_length|clkbuf_\d+_)} [$inst getName]]} {
       continue
     }
     if {[llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] > 0} {

@@ -5,8 +5,8 @@
 # and no chain, came 119.9 ps (SS) before those of lanes 2 and 6, behind eight chain buffers,
 # where the estimate had put them 42 ps apart. Here each lane's chain is trimmed to bring the
 # mean arrival at its registers (clock pin plus the lane's own mean insertion) to the mean at the
-# top's registers, and each port register of the top that is more than 20 ps late gets a buffer
-# of its own beside it. The edits touch the clock nets at the lanes' pins and at a few leaves;
+# top's registers, and each port register of the top that is more than 20 ps late is moved to
+# its leaf buffer's input net. The edits touch the clock nets at the lanes' pins and at a few leaves;
 # the extracted parasitics are read again afterwards, so that every net that kept its wires is
 # timed on them.
 
@@ -157,10 +157,10 @@ puts "Clock trim: $added chain buffers added and $removed removed at the lanes' 
 # Run 20's row ingress input registers hung on a leaf of 27 registers that came 61.7 ps after
 # its branch at FF; u_row_ingress/input_data[7] was 42.0 ps after the mean at SS (sign-off allows
 # 41.7), and hold from row_data missed by 13.4 ps at FF, which the ECO's hold repair could not
-# mend within the setup slack. Each group of such registers on one leaf gets a buffer of the
-# leaf's own cell at its centre, driven from the leaf's input net. The limit is 20 ps: in a trial
-# ECO on run 20 with 30 ps, hold from the row ports still missed by 4.3 ps at FF
-# (u_row_ingress/input_time[3]) after the hold repair.
+# mend within the setup slack. Such registers are moved from their leaf's output to the leaf's
+# input net, which takes the leaf buffer's delay off their clock. Run 21 gave them a new buffer
+# of the leaf's cell beside them, driven from the leaf's input net instead, which took nothing off
+# (u_row_ingress/input_data[122] 86.4 ps late before, 87.9 ps at sign-off).
 set limit 20.0
 set ::eco_port_skew_procs 1
 source [file join [file dirname [info script]] .. scripts port_register_skew.tcl]
@@ -183,34 +183,19 @@ dict for {pin corners} $pins {
     puts [format "Clock trim: port register %s %.1f ps late" [$inst getName] $worst]
   }
 }
-set index 0
 dict for {net_name terms} $groups {
   set leaf [trim_driver [$block findNet $net_name]]
   if {$leaf eq "NULL" || [[$leaf getMaster] isBlock] || [$leaf findITerm A] eq "NULL"} {
     puts "Clock trim: the leaf of $net_name is no buffer, left as it is"
     continue
   }
-  set x 0
-  set y 0
-  foreach term $terms {
-    lassign [[$term getInst] getLocation] tx ty
-    incr x $tx
-    incr y $ty
-  }
-  set name "clkbuf_port_${index}_clk_regs"
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  $buffer setLocation [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  set net [odb::dbNet_create $block "clknet_port_${index}_clk_regs"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
+  set input [[$leaf findITerm A] getNet]
   foreach term $terms {
     $term disconnect
-    $term connect $net
+    $term connect $input
   }
-  puts "Clock trim: [llength $terms] late port registers of $net_name moved to $name, beside [$leaf getName]"
-  incr index
+  puts "Clock trim: [llength $terms] late port registers of $net_name moved to [$input getName], the input of\
+    [$leaf getName]"
 }
 
 # Time again on the extracted parasitics of every net that kept its wires, over placement

@@ -41,3 +41,9 @@ set ::eco_port_skew 1
 # Hold margin of 15 ps, 5 ps over the flow's, for the reroute of every net after the repair
 # (lane run 21 lost 11 ps on one scan path that way)
 set ::eco_hold_margin 15
+
+# Slew margin of 25%
+# Run 21's sign-off read 9 pins over the 320 ps limit at SS (place13130/A at 387.5 ps, placement
+# buffers of u_result_collect), after the ECO had repaired slew with a margin of 15% and then
+# routed every net again.
+set ::eco_slew_margin 25
