@@ -39,9 +39,15 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  O
      its shift budget), then hold
 20   scan enable tree; ECO routes    GDS        +25.0     0         +6.9       0         0    4,193.9    32,847
      every net again
+21   rebuilt on budgets.tcl (first  GDS        +29.3     0         -1.2       0         0    4,198.0    32,904
+     set); ECO: port register
+     clock buffer, placement
+     estimates under extracted
+     parasitics
 ===  ==============================  =========  ========  ========  =========  ========  ===  =========  ======
 
-Run 20 is the current lane. It misses its whole sign-off run on one port register's clock skew
+Run 21 is the current lane (runs/isc_run21.rst): its whole sign-off run misses one hold path by
+1.2 ps at FF. Run 20 missed its whole sign-off run on one port register's clock skew
 (45.0 ps against 41.7 ps), which run 15 passed; run 14 missed it on shift setup (-18.7 ps) and
 scan-enable slew (runs/isc_lane_route.rst for runs 13 to 15, runs/isc_run20.rst for run 20). Lane
 runs take the number of the top run that they feed from run 20 on, so there are no lane runs 16
@@ -101,9 +107,15 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      nearest lane, trees sized on                                                 12 extra
      SS and FF, ECO with slew
      repair routing every net
+21   lane run 21; lane mean          GDS        -29.8     -616.2       -36.6      0         0    4,849.1    33,466
+     insertion measured, a buffer
+     at every lane pin, ECO trims
+     the lane chains on extracted
+     parasitics
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
-Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices
+Run 21 gives its sign-off run's figures and its cell count from scripts/check_slvt.tcl
+(runs/isc_run21.rst). Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices
 of flops for the chains (its -807.0 ps is a chain hop from a lane to a flop 1 mm away); run 20
 gives its sign-off run's figures (setup at SS and hold at FF, functional mode) and its top cell
 count from scripts/check_slvt.tcl; runs/isc_run20.rst has both.
