@@ -36,34 +36,9 @@ proc lane_arrival {corner insertion} {
 }
 
 # Put a chain of count buffers between net and the given input pins
+source [file join [file dirname [info script]] clock_chain.tcl]
 proc delay_chain {net loads count prefix} {
-  set block [ord::get_db_block]
-  lassign [[lindex $loads 0] getAvgXY] found x y
-  if {!$found} {
-    set box [[[lindex $loads 0] getInst] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-  }
-  foreach term $loads {
-    $term disconnect
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    set name "${prefix}_$index"
-    while {[$block findInst $name] ne "NULL"} {
-      append name _
-    }
-    set buffer [odb::dbInst_create $block $::chain_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
-  foreach term $loads {
-    $term connect $net
-  }
-  return $net
+  buffer_chain $net $loads $count $prefix $::chain_master
 }
 
 # Grow a chain ahead of loads until gap, a proc giving the remaining delay in ps, is within half

@@ -16,6 +16,7 @@ if {[info commands ::clock_arrival::measure] eq ""} {
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set ::trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+source [file join [file dirname [info script]] clock_chain.tcl]
 
 # Mean insertion behind a lane's clock pin, from the lane's own routed database
 proc trim_insertion {file corner} {
@@ -119,26 +120,14 @@ set removed 0
 foreach {lane count} $plan {
   set term [[$block findInst $lane] findITerm clk]
   if {$count > 0} {
-    set net [$term getNet]
     set chain [lane_chain $lane]
     if {[llength $chain]} {
       lassign [[lindex $chain 0] getLocation] x y
     } else {
       lassign [$term getAvgXY] found x y
     }
-    $term disconnect
-    for {set index 0} {$index < $count} {incr index} {
-      set name "${lane}_clk_balance_trim_$index"
-      set buffer [odb::dbInst_create $block $::trim_master $name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block "${name}_net"]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      incr added
-    }
-    $term connect $net
+    buffer_chain [$term getNet] [list $term] $count ${lane}_clk_balance_trim $::trim_master $x $y
+    incr added $count
   }
   for {set index 0} {$index < -$count} {incr index} {
     set last [lindex [lane_chain $lane] 0]
