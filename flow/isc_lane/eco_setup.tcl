@@ -34,3 +34,16 @@ set ::eco_port_skew 1
 # sign-off then read -1.2 ps at FF on one scan path (u_lane_config/weight_data[59] to
 # u_mac_array/g_pixel[3].g_channel[3].u_mac/drain[12] SI), since every net is routed again.
 set ::eco_hold_margin 20
+
+# Scan outputs with the shift mode's hold budget
+# The flow SDC gives scan_out the functional output budget, while the shift mode's -min is
+# -87 ps after the rebudget (the top takes scan_out 77 ps early at SS). Lane run 22 missed it by
+# 13.8 ps at FF (u_result_register/res_score[124] to scan_out[1]), which the ECO had not seen.
+set ::eco_output_min [dict create {scan_out*} \
+  [dict get $lane_budgets shift test output min]]
+
+# Setup margin of 20 ps
+# Lane run 22's ECO found no setup violation, and sign-off then read -12.0 ps at SS from
+# cfg_data[22] to u_lane_config/weight_data[22] (26 endpoints, configuration bus at its
+# rebudgeted 574 ps) and -2.7 ps on res_score[119]: the reroute of every net after the repair.
+set ::eco_setup_margin 20

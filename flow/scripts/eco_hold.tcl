@@ -54,6 +54,17 @@ if {[info exists ::eco_input_max]} {
     puts "ECO: $port timed with an input delay of $delay ps"
   }
 }
+# Outputs that the level's PRE_ECO_TCL times with another hold budget (::eco_output_min, port
+# pattern and delay in ps), such as scan outputs, which the flow SDC leaves to the functional
+# budget while the shift mode gives them their own
+if {[info exists ::eco_output_min]} {
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  dict for {ports delay} $::eco_output_min {
+    set_output_delay -min $delay {*}[at_mean_arrival clk] [get_ports $ports]
+    puts "ECO: $ports timed with an output hold budget of $delay ps"
+  }
+}
 # Registers on port paths far from the mean clock arrival, where the level's PRE_ECO_TCL asks
 if {[info exists ::eco_port_skew] && $::eco_port_skew} {
   source [file join [file dirname [info script]] port_register_skew.tcl]
@@ -80,7 +91,9 @@ if {[info exists ::eco_design] && $::eco_design} {
 if {[info exists ::eco_setup] && $::eco_setup} {
   report_worst_slack -max
   # A level can keep the repair to some moves (::eco_setup_sequence)
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}[expr {
+  # A level can ask for a setup margin (::eco_setup_margin, in ps) where sign-off reads less
+  set setup_margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : 0}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}[expr {
     [info exists ::eco_setup_sequence] ? [list -sequence $::eco_setup_sequence] : {}}]
 }
 # Hold, then legalize the new and resized cells among the routed ones
