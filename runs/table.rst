@@ -44,10 +44,13 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  O
      clock buffer, placement
      estimates under extracted
      parasitics
+22   rebudgeted port set; ECO hold  GDS        -12.0     -173.9    +3.6       0         0    4,364.8    35,195
+     margin 20 ps
 ===  ==============================  =========  ========  ========  =========  ========  ===  =========  ======
 
-Run 21 is the current lane (runs/isc_run21.rst): its whole sign-off run misses one hold path by
-1.2 ps at FF. Run 20 missed its whole sign-off run on one port register's clock skew
+Run 22 is the current lane, the first on the rebudgeted port set (runs/isc_run22.rst): its whole
+sign-off run is open on slack alone (shift output hold -13.8 ps at FF on scan_out besides the
+figures in the table). Run 21 (runs/isc_run21.rst) missed one hold path by 1.2 ps at FF. Run 20 missed its whole sign-off run on one port register's clock skew
 (45.0 ps against 41.7 ps), which run 15 passed; run 14 missed it on shift setup (-18.7 ps) and
 scan-enable slew (runs/isc_lane_route.rst for runs 13 to 15, runs/isc_run20.rst for run 20). Lane
 runs take the number of the top run that they feed from run 20 on, so there are no lane runs 16

@@ -18,9 +18,12 @@ hold and clock skew on six row ingress registers clocked 88 ps late behind a wir
 and slew on 9 pins. Flat timing now keeps the eight lanes' clocks within the specification's
 41.7 ps (28.0 ps apart at SS), and the lane port budgets have been rebudgeted once from that flat
 run (commit `e77463d`); the misses that flat timing showed were lane ports whose top side takes
-more than the old 55% budget. Nothing is built yet with the new budgets or with the fixes
-committed after run 21. Each miss stands in signoff/pending with its figure. The figures below
-are from the builds of commit `ce23402` (lane flow `431131e`, top ECO `bea3c7e`).
+more than the old 55% budget. Lane run 22, the first built with the new set (flow `a79ad8a`), is
+SIGNOFF OPEN: every check passes but slack (setup -12.0 ps at SS on the configuration bus, shift
+output hold -13.8 ps at FF on `scan_out`, runs/isc_run22.rst); the ECO fixes for both are
+committed (`2ea2cb7`) and not built, and top run 22 had not finished routing when this was
+written. Each miss stands in signoff/pending with its figure. The figures below are from the
+builds of commit `ce23402` (lane flow `431131e`, top ECO `bea3c7e`) unless a row names run 22.
 
 ## Targets and results
 
@@ -33,7 +36,7 @@ sign-off run of top run 21 and from flat timing of both sign-off layouts (runs/i
 | Core clock, top | 1.2 GHz (833.3 ps) | func: setup -29.8 ps at SS (54 endpoints, `sel_score` to the decision), hold -36.6 ps at FF (50 endpoints, `row_data` inputs); shift: setup +805.5 ps, hold -36.6 ps at FF (open) | top run 21 sign-off |
 | Flat timing across both levels | no failing path | all eight lanes with both levels' sign-off SPEF, lane budgets still 55%: func setup -89.3 ps at SS (configuration bus into lanes 0 and 4, whose top side takes 548.2 ps), hold -36.6 ps at FF (the top's `row_data`); shift setup +756.1 ps, hold +19.2 ps at SS (open) | scripts/flat_timing.sh, run 21 |
 | Lane clock spread, flat | 41.7 ps between lanes and to the top | 28.0 ps between lanes, worst lane 34.6 ps before the top at SS; 13.1 ps and 22.4 ps at FF (run 20: 101.3 ps) | scripts/flat_timing.sh, run 21 |
-| Lane port budgets | one set, rebudgeted once from flat timing | written from run 21's flat run (doc/budget_table.rst), not yet built | scripts/rebudget.tcl, commit `e77463d` |
+| Lane port budgets | one set, rebudgeted once from flat timing | written from run 21's flat run (doc/budget_table.rst); lane run 22 on it: `sdc` passes, setup -12.0 ps at SS (26 endpoints), shift output hold -13.8 ps at FF (open) | scripts/rebudget.tcl, commit `e77463d`; lane run 22 sign-off |
 | Lane instance port slack | none negative | doc/instance_slack.rst: func setup at SS -89.3 ps (lane 4), -86.9 ps (lane 0), -33.0 ps (lane 7), -29.8 ps (lane 3), the rest positive; hold at FF +2.5 ps at worst | scripts/instance_slack.tcl, run 21 |
 | Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload` |
 | Decision after the lane's result | 6 cycles | 6 far lanes, 5 near lanes (assertion) | bench `+test=lanes` |
@@ -69,8 +72,9 @@ decision (-29.8 ps at SS), which the ECO's reroute brought; 9 slew pins (387.5 p
 levels check, which follows the lane's report; flat timing, whose lane port misses are what the
 rebudget answers.
 
-The next pass builds both levels with the rebudgeted set and the fixes committed after run 21,
-runs the whole sign-off and flat timing again, and then makes release 1.0 from a clean checkout.
+The next pass finishes top run 22, builds both levels again with the lane ECO's setup margin
+and `scan_out` hold budget, runs the whole sign-off and flat timing, and then makes release 1.0
+from a clean checkout. A clean-clone run of `.ci/run` on commit `a79ad8a` passed 7 of 7.
 
 ## RTL freeze and frozen outlines
 
