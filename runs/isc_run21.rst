@@ -195,4 +195,6 @@ slack of this run is in the instance slack table (four negative figures, all fun
 the ports above).
 
 Own checks on top run 21: floorplan (channels 11.988 um), routed layers and keep-out, and SLVT
-share (10.79% of 33,466 cells) pass; the 16 chains trace through the final netlist.
+share (10.79% of 33,466 cells) pass; all 16 chains (1,685 to 2,160 flops) shift on the final
+netlists of lane run 21 and top run 21 (scripts/sim_scan_shift.sh), and the four-state reset
+simulation passes (scripts/sim_fourstate.sh).

@@ -50,7 +50,7 @@ sign-off run of top run 21 and from flat timing of both sign-off layouts (runs/i
 | Mutants caught | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | runs/bench_mutants.rst |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.21% VDD; top 1.72% VDD, 1.22% VSS | sign-off runs, run 21 |
 | Power | none set | lane 19.9 mW; top 178.5 mW with its eight lanes | sign-off runs, run 21 |
-| Scan chains | every chain shifts | lane 2 x 1,576 flops (run 21); top 16 chains of 1,692 to 2,160 flops, each starting with one lane chain (run 20) | scripts/sim_scan_shift.sh |
+| Scan chains | every chain shifts | lane 2 x 1,576 flops; top 16 chains of 1,685 to 2,160 flops, each starting with one lane chain, all shift on the final netlists | scripts/sim_scan_shift.sh, run 21 |
 | Scan enable | shift timing met | a tree of 3 levels at each level; shift setup met at both levels and flat | runs/isc_run20.rst, run 21 sign-off |
 | Output budgets (review S4) | met | every `gate_` and `row_ready` output: setup at least +54.4 ps at SS, hold at least +82.7 ps at FF | top run 20 sign-off |
 | DRC, LVS (metal trace) | clean | lane and top clean, no router violation | sign-off runs, run 21 |
