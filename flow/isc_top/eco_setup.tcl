@@ -47,3 +47,9 @@ set ::eco_hold_margin 15
 # buffers of u_result_collect), after the ECO had repaired slew with a margin of 15% and then
 # routed every net again.
 set ::eco_slew_margin 25
+
+# Setup margin of 20 ps
+# Run 21's ECO left its worst setup at -1.0 ps (u_result_collect/capture_score[584]) before routing
+# every net again, and sign-off then read -29.8 ps at SS from u_result_collect/sel_score[99] to
+# u_decision/compare_class[3] (54 endpoints).
+set ::eco_setup_margin 20
