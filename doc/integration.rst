@@ -167,17 +167,18 @@ Lane clock pin and the top's trees
 The lane's ``clk`` pin is on M5 at x = 115.824 to 115.848 um on its north
 edge. Each lane builds its own tree from that pin. Its timing views give the
 delay from the pin to the lane's registers as ``min_clock_tree_path`` and
-``max_clock_tree_path``. The figures below are read from
+``max_clock_tree_path``, and the abstract stage adds the mean arrival at its
+registers, measured on the final lane. The figures below are read from
 ``build/isc_lane/abstract``, which ``make lane-abstract`` wrote from the final
-database of lane run 15, one corner per run.
+database of lane run 22, one corner per run (the mean at TT is not measured).
 
-======  ================  ================  ================  ================  ===============
-Corner  Min, rise (ps)    Min, fall (ps)    Max, rise (ps)    Max, fall (ps)    Pin cap. (fF)
-======  ================  ================  ================  ================  ===============
-SS      222.0             239.9             281.7             320.0             8.77
-TT      168.7             175.5             221.4             238.7             9.14
-FF      139.0             141.7             188.1             196.9             9.69
-======  ================  ================  ================  ================  ===============
+======  ================  ================  ================  ================  ==================  ===============
+Corner  Min, rise (ps)    Min, fall (ps)    Max, rise (ps)    Max, fall (ps)    Mean at regs (ps)   Pin cap. (fF)
+======  ================  ================  ================  ================  ==================  ===============
+SS      223.6             241.5             288.7             312.8             275.2               8.59
+TT      170.4             177.3             228.6             241.1             not measured        8.95
+FF      140.8             143.5             194.9             204.8             170.1               9.51
+======  ================  ================  ================  ================  ==================  ===============
 
 The top's tree builder puts the lanes' clock pins on a tree of their own and
 the top's registers on a second one (``clk_regs``). Then
@@ -223,6 +224,19 @@ FF      434.1 to 546.7               415.3 to 532.5           162.9             
 ======  ===========================  =======================  ================  ==============
 
 Within one lane the registers spread at most 50.9 ps at SS and 45.8 ps at FF.
+
+With the measured insertion and the ECO's trim (run 21, flat timing of both sign-off layouts),
+the mean register arrivals of ``clk`` were, in ps:
+
+======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
+Corner  Top      Lane 0   Lane 1   Lane 2   Lane 3   Lane 4   Lane 5   Lane 6   Lane 7   Spread  Offset
+======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
+SS      766.6    742.8    732.1    760.0    737.5    742.5    732.0    759.4    736.4    28.0    -34.6
+FF      502.7    492.3    480.4    487.6    493.4    492.2    480.3    487.3    492.5    13.1    -22.4
+======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
+
+Spread is between the lanes and offset is the worst lane's from the top's registers, both within
+the 41.7 ps that the specification allows.
 
 Port budgets
 ------------
