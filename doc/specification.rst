@@ -598,9 +598,9 @@ register arrival (pin arrival plus the mean above) on the extracted
 parasitics, at SS and FF, and adds buffers to or takes them from the end of
 that lane's chain by the rounded ratio of its summed gap to the top's mean
 register arrival over the summed delay of a chain buffer. A chain keeps at
-least one buffer, so that only the chain's own short nets change. The same
-step moves each of the top's port registers that is more than 20 ps after the
-mean from its leaf buffer's output to that buffer's input net.
+least one buffer, so that only the chain's own short nets change. Late port
+registers of the top are left on their leaves: runs 21 and 22 tried two ways of
+taking delay off them in the ECO, and both made the port skew worse.
 
 Allowed clock spread
 ~~~~~~~~~~~~~~~~~~~~

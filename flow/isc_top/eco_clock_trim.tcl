@@ -5,10 +5,8 @@
 # and no chain, came 119.9 ps (SS) before those of lanes 2 and 6, behind eight chain buffers,
 # where the estimate had put them 42 ps apart. Here each lane's chain is trimmed to bring the
 # mean arrival at its registers (clock pin plus the lane's own mean insertion) to the mean at the
-# top's registers, and each port register of the top that is more than 20 ps late is moved to
-# its leaf buffer's input net. The edits touch the clock nets at the lanes' pins and at a few leaves;
-# the extracted parasitics are read again afterwards, so that every net that kept its wires is
-# timed on them.
+# top's registers. The edits touch the clock nets at the lanes' pins only; the extracted
+# parasitics are read again afterwards, so that every net that kept its wires is timed on them.
 
 if {[info commands ::clock_arrival::measure] eq ""} {
   source /opt/signoff/sdc.tcl
@@ -142,50 +140,12 @@ foreach {lane count} $plan {
 }
 puts "Clock trim: $added chain buffers added and $removed removed at the lanes' clock pins"
 
-# Late port registers
-# Run 20's row ingress input registers hung on a leaf of 27 registers that came 61.7 ps after
-# its branch at FF; u_row_ingress/input_data[7] was 42.0 ps after the mean at SS (sign-off allows
-# 41.7), and hold from row_data missed by 13.4 ps at FF, which the ECO's hold repair could not
-# mend within the setup slack. Such registers are moved from their leaf's output to the leaf's
-# input net, which takes the leaf buffer's delay off their clock. Run 21 gave them a new buffer
-# of the leaf's cell beside them, driven from the leaf's input net instead, which took nothing off
-# (u_row_ingress/input_data[122] 86.4 ps late before, 87.9 ps at sign-off).
-set limit 20.0
-set ::eco_port_skew_procs 1
-source [file join [file dirname [info script]] .. scripts port_register_skew.tcl]
-unset ::eco_port_skew_procs
-set port_registers [dict merge [port_cone $block 1] [port_cone $block 0]]
-lassign [::clock_arrival::measure clk] name pins means
-set groups {}
-dict for {pin corners} $pins {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![dict exists $port_registers [$inst getName]]} {
-    continue
-  }
-  set worst 0
-  dict for {corner time} $corners {
-    set worst [expr {max($worst, [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]])}]
-  }
-  if {$worst > $limit} {
-    set clock_term [$inst findITerm CLK]
-    dict lappend groups [[$clock_term getNet] getName] $clock_term
-    puts [format "Clock trim: port register %s %.1f ps late" [$inst getName] $worst]
-  }
-}
-dict for {net_name terms} $groups {
-  set leaf [trim_driver [$block findNet $net_name]]
-  if {$leaf eq "NULL" || [[$leaf getMaster] isBlock] || [$leaf findITerm A] eq "NULL"} {
-    puts "Clock trim: the leaf of $net_name is no buffer, left as it is"
-    continue
-  }
-  set input [[$leaf findITerm A] getNet]
-  foreach term $terms {
-    $term disconnect
-    $term connect $input
-  }
-  puts "Clock trim: [llength $terms] late port registers of $net_name moved to [$input getName], the input of\
-    [$leaf getName]"
-}
+# Late port registers are left on their leaves
+# Two ways of taking delay off them made the top worse. Run 21 gave each late group a new buffer
+# of its leaf's cell, driven from the leaf's input net: input_data[122] to [127] stayed 88 ps late.
+# Run 22 moved the late registers to their leaf's input net: 80 row ingress registers, 30.3 to
+# 35.1 ps late before, ended on one net with a clock slew of 132 ps at TT (limit 60 ps) and a port
+# skew of 64.1 ps (limit 41.7 ps), where all had been within the limit.
 
 # Time again on the extracted parasitics of every net that kept its wires, over placement
 # estimates for the new and changed ones (a changed net's extracted parasitics lack its new pins:

@@ -60,10 +60,6 @@ proc port_cone {block forward} {
   }
   return $found
 }
-# A level's own script can source this file for port_cone alone (::eco_port_skew_procs)
-if {[info exists ::eco_port_skew_procs]} {
-  return
-}
 set block [ord::get_db_block]
 set port_registers [dict merge [port_cone $block 1] [port_cone $block 0]]
 

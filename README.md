@@ -21,8 +21,10 @@ run (commit `e77463d`); the misses that flat timing showed were lane ports whose
 more than the old 55% budget. Lane run 22, the first built with the new set (flow `a79ad8a`), is
 SIGNOFF OPEN: every check passes but slack (setup -12.0 ps at SS on the configuration bus, shift
 output hold -13.8 ps at FF on `scan_out`, runs/isc_run22.rst); the ECO fixes for both are
-committed (`2ea2cb7`) and not built, and top run 22 had not finished routing when this was
-written. Each miss stands in signoff/pending with its figure. The figures below are from the
+committed (`2ea2cb7`) and not built. Top run 22 (timing checks only) meets setup (+14.3 ps at
+SS) and slew, and misses hold on `row_data` (-38.1 ps at FF) and clock skew and slew on 80 row
+ingress registers that its ECO moved (the move is taken out again); flat timing of run 22 keeps
+the lanes' clocks within 24.3 ps and misses setup on 8 lane-port paths (-59.2 ps at SS). Each miss stands in signoff/pending with its figure. The figures below are from the
 builds of commit `ce23402` (lane flow `431131e`, top ECO `bea3c7e`) unless a row names run 22.
 
 ## Targets and results
