@@ -112,13 +112,14 @@ $(lane_stamps)/final.done: $(lane_stamps)/final.hash
 # Lane abstract
 # Each Liberty view is written in a session of its own corner, from the flow constraints,
 # which set no driving cell: with both corners loaded the fast view gets the slow
-# clock-to-output, and a driving cell is counted into every arc.
+# clock-to-output, and a driving cell is counted into every arc. Each view's data inputs get a
+# transition limit (flow/scripts/lib_input_limit.py), since its arcs are taken at an ideal slew.
 # LANE_VIEWS=placed writes them from the placed lane instead, so that continuous integration can
 # take the top through placement without routing the lane. Such views have no GDS.
 LANE_VIEWS ?= final
 lane_view_stage := $(if $(filter placed,$(LANE_VIEWS)),place,final)
 lane_view_source := $(if $(filter placed,$(LANE_VIEWS)),ABSTRACT_SOURCE=3_place)
-$(eval $(call stage,isc_lane,abstract,$(lane_view_stage),generate_abstract,@TYPICAL_LIB_FILES flow/scripts/clock_insertion.tcl,$(LANE_LEF)))
+$(eval $(call stage,isc_lane,abstract,$(lane_view_stage),generate_abstract,@TYPICAL_LIB_FILES flow/scripts/clock_insertion.tcl flow/scripts/lib_input_limit.py,$(LANE_LEF)))
 # $(call lane_insertion,CORNER): the mean clock arrival at the lane's registers, for the top's tree
 lane_insertion = $(if $(lane_view_source),echo "$(1) view" > $(BUILD)/isc_lane/abstract/isc_lane_insertion_$(1).txt,\
   $(call lane_run,clock_insertion.tcl,insertion_$(1)) CORNERS=$(1) INSERTION_DB=$(lane_results)/6_final.odb \
@@ -128,13 +129,13 @@ $(lane_stamps)/abstract.done: $(lane_stamps)/abstract.hash
 	mkdir -p $(dir $(LANE_LEF))
 	rm -f $(LANE_GDS)
 	$(call orfs,isc_lane) $(lane_view_source) CORNERS=slow do-generate_abstract
-	cp $(lane_results)/isc_lane_slow.lib $(LANE_LIB_SLOW)
+	$(PYTHON) flow/scripts/lib_input_limit.py $(lane_results)/isc_lane_slow.lib $(LANE_LIB_SLOW)
 	$(call lane_insertion,slow)
 	$(call orfs,isc_lane) $(lane_view_source) CORNERS=fast do-generate_abstract
-	cp $(lane_results)/isc_lane_fast.lib $(LANE_LIB_FAST)
+	$(PYTHON) flow/scripts/lib_input_limit.py $(lane_results)/isc_lane_fast.lib $(LANE_LIB_FAST)
 	$(call lane_insertion,fast)
 	$(call orfs,isc_lane) $(lane_view_source) CORNERS=typical do-generate_abstract
-	cp $(lane_results)/isc_lane_typical.lib $(LANE_LIB_TYPICAL)
+	$(PYTHON) flow/scripts/lib_input_limit.py $(lane_results)/isc_lane_typical.lib $(LANE_LIB_TYPICAL)
 	cp $(lane_results)/isc_lane.lef $(LANE_LEF)
 	$(if $(lane_view_source),,cp $(lane_results)/6_final.gds $(LANE_GDS))
 	touch $@
