@@ -32,8 +32,13 @@ foreach net [$block getNets] {
 # (u_control_regs/transit_delay[27]), as lane run 20's did.
 set ::eco_reroute all
 
-# Clock trim on the extracted parasitics, ahead of the repairs (eco_clock_trim.tcl)
-set ::eco_scripts [list [file join [file dirname [info script]] eco_clock_trim.tcl]]
+# Clock trim on the extracted parasitics, ahead of the repairs (eco_clock_trim.tcl), then wider
+# margins on the input port registers (eco_input_ports.tcl): 20 ps more hold uncertainty and
+# 10 ps more setup uncertainty there
+set ::eco_scripts [list [file join [file dirname [info script]] eco_clock_trim.tcl] \
+  [file join [file dirname [info script]] eco_input_ports.tcl]]
+set ::eco_input_hold_extra 20
+set ::eco_input_setup_extra 10
 
 # Port registers more than 30 ps early get a buffer at their clock pin, as in the lane
 set ::eco_port_skew 1
