@@ -272,6 +272,15 @@ gives the worst port slack of every placed instance. The lane's own inputs
 are driven by ``BUFx4_ASAP7_75t_R`` and its outputs carry 2 fF, which stand
 for the top's spine buffers and capture registers.
 
+The lane's Liberty views give each input's setup and hold as single values,
+taken at an ideal input slew, so they do not see a slow edge at the pin.
+Flat run 22 read 931 ps of slew at ``crop_word[11]`` of lanes 3 and 7, behind
+a long top wire with no buffer, and -59.2 ps of setup where the top's own
+sign-off read +101.4 ps. The views therefore carry a transition limit of
+80 ps on every data input (``flow/scripts/lib_input_limit.py``), so that the
+top's repair buffers such wires and its electrical check judges them. Keep
+the slew at the lane's inputs within it wherever you place the lane.
+
 Scan and test mode
 ------------------
 
