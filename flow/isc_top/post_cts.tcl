@@ -62,6 +62,18 @@ foreach term [$port_net getITerms] {
 set_dont_touch [get_cells gate_ready_pin_buffer]
 estimate_parasitics -placement
 
+# Repeaters on long signal wires, ahead of the timing repair
+# The repair below times placement estimates, and the top's long spine wires came out of global
+# routing far slower: run 23 met setup in the repair's view (+1.1 ps), and its global route read
+# -96.1 ps at SS, on u_crop_broadcast/lane_crop_word[8] into u_lane4 through 136 ps of one wire
+# behind an INVx4, with 578 endpoints failing (lane inputs, result_collect, row ingress). The
+# top is not repaired after global routing, and its ECO only sizes cells, so no later step can
+# break such a wire. Every signal wire longer than 100 um gets repeaters here (about 42 ps of
+# wire delay on M2 at that length, 19 ps on M4, from the platform's layer resistance and
+# capacitance). Clock nets are left to the trees.
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20 -verbose
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
