@@ -170,14 +170,14 @@ delay from the pin to the lane's registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and the abstract stage adds the mean arrival at its
 registers, measured on the final lane. The figures below are read from
 ``build/isc_lane/abstract``, which ``make lane-abstract`` wrote from the final
-database of lane run 22, one corner per run (the mean at TT is not measured).
+database of lane run 23, one corner per run (the mean at TT is not measured).
 
 ======  ================  ================  ================  ================  ==================  ===============
 Corner  Min, rise (ps)    Min, fall (ps)    Max, rise (ps)    Max, fall (ps)    Mean at regs (ps)   Pin cap. (fF)
 ======  ================  ================  ================  ================  ==================  ===============
-SS      223.6             241.5             288.7             312.8             275.2               8.59
-TT      170.4             177.3             228.6             241.1             not measured        8.95
-FF      140.8             143.5             194.9             204.8             170.1               9.51
+SS      223.3             241.2             284.3             312.4             274.9               8.41
+TT      170.0             176.9             224.2             236.1             not measured        8.78
+FF      140.5             143.2             190.3             199.6             170.1               9.33
 ======  ================  ================  ================  ================  ==================  ===============
 
 The top's tree builder puts the lanes' clock pins on a tree of their own and

@@ -46,11 +46,16 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  O
      parasitics
 22   rebudgeted port set; ECO hold  GDS        -12.0     -173.9    +3.6       0         0    4,364.8    35,195
      margin 20 ps
+23   ECO: setup margin 20 ps,       GDS        +16.0     0         +2.3       0         0    4,371.3    35,283
+     ``scan_out`` at the shift hold
+     budget, then threshold-voltage
+     swaps on the rerouted lane's
+     own extraction
 ===  ==============================  =========  ========  ========  =========  ========  ===  =========  ======
 
-Run 22 is the current lane, the first on the rebudgeted port set (runs/isc_run22.rst): its whole
-sign-off run is open on slack alone (shift output hold -13.8 ps at FF on scan_out besides the
-figures in the table). Run 21 (runs/isc_run21.rst) missed one hold path by 1.2 ps at FF. Run 20 missed its whole sign-off run on one port register's clock skew
+Run 23 is the current lane and passes its whole sign-off run (SIGNOFF PASS, runs/isc_run23.rst).
+Run 22, the first on the rebudgeted port set (runs/isc_run22.rst), was open on slack alone
+(shift output hold -13.8 ps at FF on scan_out besides the figures in the table). Run 21 (runs/isc_run21.rst) missed one hold path by 1.2 ps at FF. Run 20 missed its whole sign-off run on one port register's clock skew
 (45.0 ps against 41.7 ps), which run 15 passed; run 14 missed it on shift setup (-18.7 ps) and
 scan-enable slew (runs/isc_lane_route.rst for runs 13 to 15, runs/isc_run20.rst for run 20). Lane
 runs take the number of the top run that they feed from run 20 on, so there are no lane runs 16
