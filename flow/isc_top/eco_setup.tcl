@@ -32,13 +32,15 @@ foreach net [$block getNets] {
 # (u_control_regs/transit_delay[27]), as lane run 20's did.
 set ::eco_reroute all
 
-# Clock trim on the extracted parasitics, ahead of the repairs (eco_clock_trim.tcl), then wider
-# margins on the input port registers (eco_input_ports.tcl): 20 ps more hold uncertainty and
-# 10 ps more setup uncertainty there
-set ::eco_scripts [list [file join [file dirname [info script]] eco_clock_trim.tcl] \
-  [file join [file dirname [info script]] eco_input_ports.tcl]]
-set ::eco_input_hold_extra 20
-set ::eco_input_setup_extra 10
+# Clock trim on the extracted parasitics, ahead of the repairs (eco_clock_trim.tcl)
+# Run 23's first ECO also widened the clock uncertainty on the input port registers (20 ps more
+# for hold, 10 ps more for setup), and the hold repair then stopped at -31.8 ps in its own view
+# on u_row_ingress/input_time[5] (RSZ-0064). A row input path has little room: timed against a
+# reference register, it pays the clock tree's whole early-late spread, 71.3 ps at FF and
+# 107.2 ps at SS on row_time[5] before that ECO, so hold needs about 83 ps of data delay at FF
+# and setup allows about 218 ps at SS, while the hold buffers take 2.2 times as long at SS as at
+# FF. With 30 ps more on both sides the window closed. The ECO keeps the level's margins alone.
+set ::eco_scripts [list [file join [file dirname [info script]] eco_clock_trim.tcl]]
 
 # Port registers more than 30 ps early get a buffer at their clock pin, as in the lane
 set ::eco_port_skew 1

@@ -99,7 +99,7 @@ $(top_stamps)/detail_route.done: $(top_stamps)/detail_route.hash
 # so it runs once; eco_hold.tcl takes ECO_DB_IN, ECO_SPEF and ECO_DB_OUT for a second round.
 # Threshold-voltage swaps on the rerouted database's own extraction follow (eco_vt.tcl).
 $(eval $(call stage,isc_top,eco,detail_route,route,flow/scripts/eco_hold.tcl flow/scripts/eco_view.tcl flow/scripts/eco_vt.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl @PRE_ECO_TCL \
-  flow/isc_top/eco_clock_trim.tcl flow/isc_top/eco_input_ports.tcl flow/isc_top/clock_chain.tcl flow/scripts/port_register_skew.tcl @LANE_INSERTION_SLOW @LANE_INSERTION_FAST,$(top_results)/5_route.odb))
+  flow/isc_top/eco_clock_trim.tcl flow/isc_top/clock_chain.tcl flow/scripts/port_register_skew.tcl @LANE_INSERTION_SLOW @LANE_INSERTION_FAST,$(top_results)/5_route.odb))
 $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	$(call top_run,extract_spef.tcl,5_4_extract) EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=5_route_extracted.spef
 	$(call top_run,eco_hold.tcl,5_4_eco) NUM_CORES=$(NUM_CORES)
