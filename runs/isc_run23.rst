@@ -84,3 +84,134 @@ limit of 80 ps (``flow/scripts/lib_input_limit.py``), so that the top's repair b
 and its electrical check judges them. The kit's SS table gives a BUFx2 (RVT, 2.88 fF) 52.3 ps
 behind an 80 ps input and 31.6 ps behind 10 ps, so the views' error stays about at the lane
 ECO's 20 ps setup margin.
+
+Top run 23
+----------
+
+Top run 23 is built from synthesis on lane run 23's views. Three of its stages were run more than
+once; each change below went into the flow before the stage ran again.
+
+Long wires at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the lane inputs' transition limit, placement's repair inserted 1,132 buffers in 556 nets for
+slew. The post-tree repair then met setup in its own view (+1.1 ps, placement estimates), and
+global routing read:
+
+::
+
+   Timing at slow with func.sdc on 5_1_grt.odb
+   setup WNS -96.1 ps, TNS -11924.5 ps, 578 endpoints failing; hold WNS -0.2 ps
+
+The worst path was ``u_crop_broadcast/lane_crop_word[8]`` into ``u_lane4/crop_word[8]``, with
+136 ps in one wire behind an ``INVx4``, then 88.8 ps in the ``BUFx3`` at its far end. The top has
+no repair after global routing, and its ECO only sizes cells, so no later step buffers such a
+wire. From commit ``75b06cb`` the post-tree hook first gives every signal wire longer than
+100 um repeaters (``repair_design -max_wire_length 100``; 2,629 buffers in 2,393 nets). Global
+routing then read -63.4 ps at SS (566 endpoints, no overflow): crop bus into lanes 4 and 0,
+``res_ready`` into lane 7, and row ingress inputs. Detailed routing was started on it. The
+closing notes give 20 to 45 ps of gain from global to detailed routing on this kit, and the
+ECO's setup repair with a 20 ps margin comes after that.
+
+Input port margins in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO on this route carried 20 ps more hold and 10 ps more setup uncertainty on the
+input port registers (commit ``9436090``), for the row input hold that runs 21 and 22 missed. Its
+hold repair stopped at -31.8 ps in its own view on ``u_row_ingress/input_time[5]`` (RSZ-0064).
+A probe of that path on the routed database before the ECO (one corner a session, the
+functional constraints) read:
+
+::
+
+   hold at FF:  reference register clock 486.1 ps, capture clock 557.4 ps, required 569.5 ps, slack -7.8 ps
+   setup at SS: reference register clock 846.9 ps, capture clock 739.7 ps, required 1515.2 ps, slack +54.3 ps
+
+An input path is timed against a reference register's clock, so it pays the tree's whole
+early-late spread (71.3 ps at FF, 107.2 ps at SS on this path). Hold needs about 83 ps of data
+delay at FF, and setup allows about 218 ps at SS. The hold buffers take about 2.2 times as long
+at SS as at FF, so with 30 ps more on both sides there was no room left. The extra margins were
+taken out (commit ``874e343``), and the ECO was stopped during its reroute and run again.
+
+Stale reference register
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second ECO, with the level's margins alone, stopped its hold repair at -6.1 ps on
+``u_row_ingress/input_time[8]`` after 10 hold buffers, with its setup repair ending on row ingress
+inputs. Its sessions read the constraints that the flow wrote after the trees, which time every
+port from the register chosen then: ``u_result_collect/repeat_score[201]`` for 542 ``clk`` port
+constraints on run 23. The routed top, read with its extraction, chooses
+``u_result_collect/capture_score[153]``; sign-off also chooses on its own extraction. That ECO
+was stopped during its reroute as well. From commit ``6668e1f``, ``flow/isc_top/fresh_sdc.tcl``
+reads the flow SDC on the routed database and its extraction and writes ``5_route.sdc`` again,
+before the ECO and again before its threshold-voltage round. The third ECO ran with it. Its
+setup repair reached +20.0 ps in its own view (835 cells resized). Its hold repair stopped at
+-7.8 ps on ``u_row_ingress/input_data[22]`` (338 hold buffers, RSZ-0064), where the row input
+paths had no setup slack left.
+
+The lane's ECO still reads the constraints that its flow wrote after the tree. Lane run 23 passes
+all the same, and the fix changes the lane, so it waits for the next lane build.
+
+The first round's last steps on the third ECO: the threshold-voltage round made 346 swaps to a
+faster flavour and 265 to a slower one (its view: setup 5.0 to 13.5 ps, hold -7.9 to -5.5 ps),
+and the flow's report on the finished top read setup -0.8 ps at SS (21 row ingress endpoints)
+and hold +4.6 ps at FF, with the reference register chosen before the extraction is read.
+
+Whole sign-off run on top run 23 (first round):
+
+::
+
+   OPEN  slack        28 of 30 items passed, 236 s
+           fail hold/func/FF: -0.005375 ns (at least 0), row_data[39] to u_row_ingress/input_data[39]$_DFF_P_/D; 73 of 13235 endpoints miss, by 0.1556 ns in all
+           fail hold/shift/FF: -0.005375 ns (at least 0), row_data[39] to u_row_ingress/input_data[39]$_DFF_P_/D; 73 of 19212 endpoints miss, by 0.1556 ns in all
+   OPEN  clocks       14 of 16 items passed, 397 s
+           fail slew/func/TT: 85.447 ps (at most 60), u_decision/compare_time[18]$_DFFE_PP_/CLK; 1 of 5970 pins over
+           fail slew/shift/TT: 85.447 ps (at most 60), u_decision/compare_time[18]$_DFFE_PP_/CLK; 1 of 5970 pins over
+   PASS  drc          3 of 3 items passed, 2157 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row isc_top:levels: remove the row
+   SIGNOFF FAIL isc_top (not signed off): 26 passed; failed: levels, record; open: slack, clocks
+
+Against run 21, the top's last whole sign-off run:
+
+=============================  ===============  ===============
+Top, sign-off                  Run 21           Run 23
+=============================  ===============  ===============
+func setup, SS                 -29.8 ps         +13.6 ps
+func hold, FF                  -36.6 ps         -5.4 ps (73 row ingress endpoints)
+shift setup, SS                +805.5 ps        +763.8 ps
+Port register skew             87.9 ps          31.7 ps (limit 41.7 ps)
+Clock slew, TT                 not recorded     85.4 ps on one pin (limit 60 ps)
+Slew pins over the limit       9                0, lane inputs held to 80 ps
+IR drop                        1.72%            1.54%
+Power (TT)                     178.5 mW         179.3 mW
+Placed cells (top's own)       33,466           37,028
+Cell area                      4,849.1 um2      5,359.9 um2
+Utilization                    69.0%            69.2%
+DRC, LVS, routing              clean            clean
+=============================  ===============  ===============
+
+The levels check passes with lane run 23 signed off; its pending row was stale and is removed.
+The own checks pass on the final database of run 23 (first round): floorplan and channels,
+routed layers and keep-out, SLVT share (10.1% of the top's 37,028 cells), scan shift of the lane's 2 chains and the top's 16, and
+the four-state reset simulation (``/var/cache`` logs, not committed).
+
+Flat timing of run 23 (first round), before the top's sign-off extraction was at hand
+(``FLAT_DIR=build/flat23pre``, lane run 23's sign-off layout, the top's flow netlist and SPEF):
+
+::
+
+   Mode   Corner | Setup WNS         TNS   Fail |  Hold WNS         TNS   Fail | Port set. Port hold
+   func   slow  |       9.7         0.0      0 |      25.8         0.0      0 |       9.7      46.4
+   shift  slow  |     743.5         0.0      0 |      25.8         0.0      0 |     743.5      46.4
+   func   fast  |     172.1         0.0      0 |      -5.4      -155.6     73 |     305.8       6.6
+   shift  fast  |    1406.9         0.0      0 |      -5.4      -155.6     73 |    1406.9       6.6
+   Lanes' mean clk: 24.4 ps apart at SS (19.2 at FF), worst lane 36.2 ps from the top's registers
+
+Every lane port path meets timing across all eight instances: the worst port setup slack is
++9.7 ps at SS (lane 7, ``rst_n``), against -59.2 ps on ``crop_word[11]`` in flat run 22.
+Hold misses only on the top's own row inputs, as the top's sign-off does. Flat timing on both
+levels' sign-off layouts and extraction (``build/flat``) read the same figures, and
+``scripts/instance_slack.tcl`` wrote doc/instance_slack.rst from it: every instance's ports pass
+in both modes, the worst at +9.7 ps of setup at SS (lane 7, ``rst_n``) and +6.6 ps of hold at FF
+(lane 1, ``res_score[17]``).
