@@ -10,9 +10,9 @@ own around the lanes. The design is not signed off. The README lists what is
 closed and what is open, and signoff/pending gives each open item with its
 figure.
 
-Measured figures below come from lane run 15 and top run 19 (flat timing of
-top run 19 with lane run 15), the final runs recorded in runs/table.rst. A
-later run replaces them there and in the hand-off manifest.
+Measured figures below name their run. The latest are lane run 23 and top
+run 23 (runs/isc_run23.rst); sections that name lane run 15 or top run 19
+have not been measured again since, and runs/table.rst lists every run.
 
 Views
 -----
@@ -129,11 +129,8 @@ their drops add.
 =====  ==============  ============================================================
 Level  Share per rail  Measured
 =====  ==============  ============================================================
-lane   0.5%            0.240% on ``VDD`` (lane run 15 sign-off)
-top    2.5%            not analysed in top run 19, whose ``gate_ready`` pin buffer had
-                       its supply pins on no net. A probe on a copy of run 19 with
-                       those pins connected read 1.66% on ``VDD`` and 1.84% on ``VSS``.
-                       It is not a sign-off result.
+lane   0.5%            0.27% (lane run 23 sign-off, worst rail)
+top    2.5%            1.54% (top run 23 sign-off, worst rail, bumps as sources)
 =====  ==============  ============================================================
 
 Every active SRAM counts at 1.5 mW, which is an estimate.
@@ -225,14 +222,14 @@ FF      434.1 to 546.7               415.3 to 532.5           162.9             
 
 Within one lane the registers spread at most 50.9 ps at SS and 45.8 ps at FF.
 
-With the measured insertion and the ECO's trim (run 21, flat timing of both sign-off layouts),
+With the measured insertion and the ECO's trim (run 23, flat timing of both sign-off layouts),
 the mean register arrivals of ``clk`` were, in ps:
 
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
 Corner  Top      Lane 0   Lane 1   Lane 2   Lane 3   Lane 4   Lane 5   Lane 6   Lane 7   Spread  Offset
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
-SS      766.6    742.8    732.1    760.0    737.5    742.5    732.0    759.4    736.4    28.0    -34.6
-FF      502.7    492.3    480.4    487.6    493.4    492.2    480.3    487.3    492.5    13.1    -22.4
+SS      783.7    761.1    747.5    769.4    759.2    760.3    771.9    768.8    758.0    24.4    -36.2
+FF      510.9    501.7    492.2    495.2    511.4    501.2    506.4    494.8    510.4    19.2    -18.7
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
 
 Spread is between the lanes and offset is the worst lane's from the top's registers, both within
