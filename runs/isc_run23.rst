@@ -215,3 +215,35 @@ levels' sign-off layouts and extraction (``build/flat``) read the same figures, 
 ``scripts/instance_slack.tcl`` wrote doc/instance_slack.rst from it: every instance's ports pass
 in both modes, the worst at +9.7 ps of setup at SS (lane 7, ``rst_n``) and +6.6 ps of hold at FF
 (lane 1, ``res_score[17]``).
+
+Second ECO round (trials)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two misses of the first round call for a small second round on its database
+(``flow/isc_top/eco_round2.tcl`` with ``flow/isc_top/eco_touchup.tcl``, through ``eco_hold.tcl``):
+
+* A register clock pin over 80 ps of slew at SS gets a ``BUFx4_ASAP7_75t_L`` of its own at the
+  pin: ``u_decision/compare_time[18]/CLK``, 88.8 ps at SS in the ECO's view.
+* On each path with hold under 1 ps, the hold repair's ``BUFx2`` buffers in R or L become SLVT,
+  the same footprint. In the kit's tables (1.44 fF, 10 ps input slew) ``BUFx2_ASAP7_75t_R`` takes
+  11.3 ps at FF and 24.4 ps at SS, and ``BUFx2_ASAP7_75t_SL`` 10.8 and 17.3 ps, so each swap gives
+  about 7 ps of setup at SS for 0.5 ps of hold at FF. Endpoints still under 1 ps of hold that
+  have at least 20 ps of setup get one ``BUFx2_ASAP7_75t_SL`` more before the data pin.
+  The hold repair then runs with a margin of 2 ps.
+
+Trials on the first round's database, none finished:
+
+* With the hold repair restricted to ``BUFx2_ASAP7_75t_SL``, it inserted 2 buffers and stopped at
+  -5.5 ps on ``row_data[39]`` (RSZ-0064), which has +21.0 ps of setup at SS.
+* Extra buffers alone, with no swaps, mended 26 endpoints. The rest had under 20 ps of setup,
+  and the hold repair after it stopped at -4.5 ps on ``input_data[17]``.
+* Swaps and extra buffers: 562 hold buffers made SLVT and 96 endpoints buffered. The hold repair
+  then brought every endpoint to +1.0 ps or more in the ECO's view (135 buffers more). Its
+  reroute of the touched nets and their neighbours stopped after 35 minutes with DRT-1231 on
+  ``u_result_collect/capture_score[340]/SI``, a pin that the round had not touched.
+* The same round with every net rerouted was started at the end of this pass. Its result is not
+  part of this record.
+
+The trials' scripts that failed were changed before the next trial, and only the last version
+is in the flow (commit after ``b9f1a71``). The ECO stage of ``flow/isc_top/rules.mk`` runs this
+round after the threshold-voltage round. No build of the whole stage with it has run yet.

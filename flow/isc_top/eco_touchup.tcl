@@ -1,0 +1,115 @@
+# Top ECO, second round: clock pins over the slew bound, and fine hold buffers
+
+# Top run 23's sign-off read, after the first round (repair, reroute, threshold-voltage round):
+# - clock slew 85.4 ps at TT on u_decision/compare_time[18]/CLK, one of 5,970 clock pins, against
+#   the 60 ps limit, a register far from its leaf buffer;
+# - hold at FF on 72 row ingress inputs, down to -5.4 ps (row_data[39]), with 15 to 52 ps of
+#   setup at SS on the same paths. The hold repair's BUFx2_ASAP7_75t_R takes about 11 ps at FF
+#   and 25 ps at SS, more setup than some of those paths have.
+# Each register clock pin over ::eco_clock_slew_ss ps of slew at SS gets a buffer of its own
+# (::eco_clock_slew_cell) at the pin. Then the hold misses (below). A first try let the hold
+# repair use only BUFx2_ASAP7_75t_SL; it inserted 2 buffers and stopped at -5.5 ps on
+# row_data[39] (RSZ-0064), which has +21.0 ps of setup at SS.
+source [file join [file dirname [info script]] clock_chain.tcl]
+set block [ord::get_db_block]
+set slewed {}
+foreach pin [sta::all_registers -clock_pins] {
+  set worst [get_property $pin slew_max]
+  if {[string is double -strict $worst] && $worst > $::eco_clock_slew_ss} {
+    lappend slewed [list [sta::sta_to_db_pin $pin] $worst]
+  }
+}
+set master [[ord::get_db] findMaster $::eco_clock_slew_cell]
+foreach entry $slewed {
+  lassign $entry term worst
+  buffer_chain [$term getNet] [list $term] 1 clk_slew $master
+  puts [format "ECO touchup: %s/%s at %.1f ps of slew at SS gets a %s" [[$term getInst] getName] \
+    [[$term getMTerm] getName] $worst $::eco_clock_slew_cell]
+}
+if {[llength $slewed]} {
+  # Time again on the extracted parasitics over placement estimates for the new nets
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::eco_spef
+  }
+}
+
+# Hold misses
+# Each endpoint under ::eco_touchup_hold ps of hold first gets the hold repair's buffers on its
+# path (BUFx2 in R or L) swapped to ::eco_hold_buffer, the same footprint in SLVT: in the kit's
+# tables (1.44 fF, 10 ps input slew) a BUFx2_ASAP7_75t_R takes 11.3 ps at FF and 24.4 ps at SS,
+# the SLVT one 10.8 and 17.3 ps, so each swap gives 7 ps of setup at SS for 0.5 ps of hold at FF.
+# Then, if its hold is still under the floor and its setup at least ::eco_touchup_setup ps, the
+# endpoint gets one ::eco_hold_buffer before its data pin, at its register.
+# The path objects go stale once a pin's slack is asked for, so each endpoint's cells are read
+# first.
+set buffer_master [[ord::get_db] findMaster $::eco_hold_buffer]
+set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $::eco_touchup_hold]
+set endpoints {}
+foreach end $ends {
+  set pin [get_property $end endpoint]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set cells {}
+  foreach point [get_property $end points] {
+    set driver [get_property $point pin]
+    if {[$driver is_driver] && ![$driver is_top_level_port] && ![sta::is_clock $driver]} {
+      lappend cells [sta::sta_to_db_inst [$driver instance]]
+    }
+  }
+  lappend endpoints [list $pin $cells]
+}
+unset ends
+set swapped 0
+foreach entry $endpoints {
+  lassign $entry pin cells
+  foreach inst $cells {
+    if {[regexp {^BUFx2_ASAP7_75t_[RL]$} [[$inst getMaster] getName]]} {
+      $inst swapMaster $buffer_master
+      incr swapped
+    }
+  }
+}
+set mended 0
+set left 0
+foreach entry $endpoints {
+  lassign $entry pin cells
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  set term [sta::sta_to_db_pin $pin]
+  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  if {$hold >= $::eco_touchup_hold} {
+    continue
+  }
+  if {$setup < $::eco_touchup_setup} {
+    puts [format "ECO touchup: %s hold %.1f ps, setup %.1f ps: left" $name $hold $setup]
+    incr left
+    continue
+  }
+  lassign [[$term getInst] getLocation] x y
+  set index 0
+  while {[$block findInst "touchup_hold_$index"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "touchup_hold_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [$term getNet]
+  $term disconnect
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block "touchup_hold_${index}_net"]
+  [$buffer findITerm Y] connect $out
+  $term connect $out
+  puts [format "ECO touchup: %s hold %.1f ps, setup %.1f ps: %s" $name $hold $setup [$buffer getName]]
+  incr mended
+}
+if {$mended} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::eco_spef
+  }
+}
+puts "ECO touchup: [llength $slewed] clock pins buffered; $swapped hold buffers made SLVT;\
+  $mended hold endpoints buffered, $left left"
