@@ -120,10 +120,18 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      at every lane pin, ECO trims
      the lane chains on extracted
      parasitics
+23   lane run 23 (inputs held to     GDS        +13.6     0            -5.4       0         0    5,359.9    37,028
+     80 ps); repeaters on wires
+     over 100 um; ECO on freshly
+     written constraints, then
+     threshold-voltage swaps
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
-Run 21 gives its sign-off run's figures and its cell count from scripts/check_slvt.tcl
-(runs/isc_run21.rst). Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices
+Runs 21 and 23 give their sign-off runs' figures and their cell counts from
+scripts/check_slvt.tcl (runs/isc_run21.rst, runs/isc_run23.rst). Run 23 reached global routing at
+-96.1 ps and, with the long-wire repeaters, -63.4 ps (566 endpoints) before detailed routing; its
+whole sign-off run is open on row input hold (73 endpoints) and one clock pin's slew. Run 22 had
+only the timing checks of sign-off (runs/isc_run22.rst) and has no row here. Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices
 of flops for the chains (its -807.0 ps is a chain hop from a lane to a flop 1 mm away); run 20
 gives its sign-off run's figures (setup at SS and hold at FF, functional mode) and its top cell
 count from scripts/check_slvt.tcl; runs/isc_run20.rst has both.

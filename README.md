@@ -67,7 +67,11 @@ routed top's own clock arrival.
 
 Open, each in signoff/pending with its figure: hold on the top's row inputs, where the setup and
 hold windows of those paths leave almost no room (runs/isc_run23.rst gives the arithmetic); the
-clock slew of one top register; and flat timing, which fails on the same row input hold.
+clock slew of one top register; and flat timing, which fails on the same row input hold. A second
+ECO round for both is in the flow (commit `87f7520`): it makes the row paths' hold buffers SLVT,
+which cost less setup for the same hold, and gives the one clock pin a buffer. Trials of it on
+run 23 brought every hold endpoint to +1.0 ps in the ECO's own view, but no trial has finished
+routing, so no sign-off run has read it yet.
 
 Weaknesses found in this pass and not yet fixed:
 
