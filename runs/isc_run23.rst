@@ -245,5 +245,5 @@ Trials on the first round's database, none finished:
   part of this record.
 
 The trials' scripts that failed were changed before the next trial, and only the last version
-is in the flow (commit after ``b9f1a71``). The ECO stage of ``flow/isc_top/rules.mk`` runs this
+is in the flow (commit ``87f7520``). The ECO stage of ``flow/isc_top/rules.mk`` runs this
 round after the threshold-voltage round. No build of the whole stage with it has run yet.
