@@ -89,7 +89,7 @@ Weaknesses found in this pass and not yet fixed:
   stage.
 
 The next pass builds both levels from a clean checkout with `make signoff` and makes release 1.0
-if both levels pass. A clean-clone run of `.ci/run` with an empty HOME on commit `7d25863`
+if both levels pass. A clean-clone run of `.ci/run` with an empty HOME on commit `c9878c2`
 passed 7 of 7.
 
 ## RTL freeze and frozen outlines
