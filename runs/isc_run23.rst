@@ -241,8 +241,24 @@ Trials on the first round's database, none finished:
   then brought every endpoint to +1.0 ps or more in the ECO's view (135 buffers more). Its
   reroute of the touched nets and their neighbours stopped after 35 minutes with DRT-1231 on
   ``u_result_collect/capture_score[340]/SI``, a pin that the round had not touched.
-* The same round with every net rerouted was started at the end of this pass. Its result is not
-  part of this record.
+* The same round with every net rerouted routed clean (0 violations after the 6th stubborn-tiles
+  iteration). The finished top then had the timing checks of sign-off only
+  (``--only slack,clocks,electrical``, no whole run):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 76 s
+   OPEN  slack        27 of 30 items passed, 76 s
+           fail setup/func/SS: -0.007545 ns (at least 0), row_data[63] to u_row_ingress/input_data[63]$_DFF_P_/D; 1 of 13235 endpoints miss
+           fail hold/func/FF: -0.002478 ns (at least 0), u_decision/compare_event[4]$_DFFE_PP_/QN to u_decision/compare_time[18]$_DFFE_PP_/SI; 2 of 13235 endpoints miss
+           fail hold/shift/FF: -0.002478 ns (at least 0), u_decision/compare_event[4]$_DFFE_PP_/QN to u_decision/compare_time[18]$_DFFE_PP_/SI; 2 of 19212 endpoints miss
+   FAIL  clocks       16 of 17 items passed, 226 s
+           fail pending/*: nothing fails under the pending row isc_top:clocks: remove the row
+
+  The row input hold misses (73) and the clock slew pin are gone. Left: one row input at -7.5 ps
+  of setup at SS, and hold -2.5 ps on the scan input of the register whose clock pin got the
+  buffer. Flat timing, the whole sign-off run and the own checks were not run on this database.
+  The ``isc_top:clocks`` pending row is removed, and ``isc_top:slack`` gives these figures.
 
 The trials' scripts that failed were changed before the next trial, and only the last version
 is in the flow (commit ``87f7520``). The ECO stage of ``flow/isc_top/rules.mk`` runs this

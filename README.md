@@ -69,9 +69,10 @@ Open, each in signoff/pending with its figure: hold on the top's row inputs, whe
 hold windows of those paths leave almost no room (runs/isc_run23.rst gives the arithmetic); the
 clock slew of one top register; and flat timing, which fails on the same row input hold. A second
 ECO round for both is in the flow (commit `87f7520`): it makes the row paths' hold buffers SLVT,
-which cost less setup for the same hold, and gives the one clock pin a buffer. Trials of it on
-run 23 brought every hold endpoint to +1.0 ps in the ECO's own view, but no trial has finished
-routing, so no sign-off run has read it yet.
+which cost less setup for the same hold, and gives the one clock pin a buffer. On run 23 it
+routed clean, and the timing checks of sign-off (no whole run) then read the 73 row hold misses
+and the clock slew pin gone, with one row input at -7.5 ps of setup at SS and hold -2.5 ps on
+the scan input of the re-buffered register (runs/isc_run23.rst).
 
 Weaknesses found in this pass and not yet fixed:
 
