@@ -51,7 +51,7 @@ sign-off run of top run 23 (first ECO round), flat figures from flat timing of t
 | Scan chains | every chain shifts | lane 2 chains, top 16 chains each starting with one lane chain, all shift on the final netlists | scripts/sim_scan_shift.sh, run 23 |
 | Scan enable | shift timing met | a tree of 3 levels at each level; shift setup met at both levels and flat | runs/isc_run20.rst, run 23 sign-off |
 | Output budgets (review S4) | met | every `gate_` and `row_ready` output: setup at least +54.4 ps at SS, hold at least +82.7 ps at FF | top run 20 sign-off |
-| Clock slew | 60 ps at TT | lane 34.0 ps; top 85.4 ps on one pin of 5,970 (open) | sign-off runs, run 23 |
+| Clock slew | 60 ps at TT | lane 34.0 ps; top 85.4 ps on one pin of 5,970 (first ECO round), within the limit after the second (timing checks only) | sign-off runs, run 23 |
 | Port register skew | 41.7 ps | lane 24.3 ps, top 31.7 ps | sign-off runs, run 23 |
 | DRC, LVS (metal trace) | clean | lane and top clean, no router violation | sign-off runs, run 23 |
 
