@@ -7,9 +7,11 @@ step_label=signoff
 step_logs=build/signoff_all
 source scripts/steps.sh
 
-# Run the sign-off tool on each level, the lane first
-step lane-signoff signoff run signoff/isc_lane.toml
-step top-signoff signoff run signoff/isc_top.toml
+# Run the sign-off tool on each level, the lane first, since the top's check of its levels reads
+# the lane's run. The top then runs in the background on eight cores, most of its time in the
+# design rule check, and the own checks beside it.
+step lane-signoff signoff run signoff/isc_lane.toml -j 12
+step_start top-signoff signoff run signoff/isc_top.toml -j 8
 
 # Run the own checks on what the tool does not measure
 lane_db=build/isc_lane/results/asap7/isc_lane/base/6_final.odb
@@ -26,6 +28,7 @@ step lane-scan-shift scripts/sim_scan_shift.sh lane
 step top-scan-shift scripts/sim_scan_shift.sh top
 step flat-timing scripts/flat_timing.sh
 step fourstate scripts/sim_fourstate.sh
+step_join top-signoff
 
 echo "signoff: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -22,3 +22,23 @@ step() {
         tail -n 15 "$step_logs/$name.log" | sed 's/^/    /'
     fi
 }
+
+# start one step in the background; step_join folds its result into the counts
+step_start() {
+    local name="$1"
+    shift
+    ( step "$name" "$@"; echo "$failed" > "$step_logs/$name.failed" ) &
+    eval "step_pid_${name//-/_}=$!"
+}
+step_join() {
+    local name="$1"
+    local pid_name="step_pid_${name//-/_}"
+    wait "${!pid_name}" || true
+    if [ "$(cat "$step_logs/$name.failed" 2>/dev/null)" = 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+    rm -f "$step_logs/$name.failed"
+}

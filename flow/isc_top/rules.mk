@@ -100,9 +100,11 @@ $(top_stamps)/detail_route.done: $(top_stamps)/detail_route.hash
 # Threshold-voltage swaps on the rerouted database's own extraction follow (eco_vt.tcl). Both
 # sessions read 5_route.sdc, which fresh_sdc.tcl first writes again against the database's own
 # mean clock arrival. A second round (eco_round2.tcl, eco_touchup.tcl) then buffers clock pins
-# over the slew bound and mends the last hold misses, rerouting only the nets it touches.
+# over the slew bound and mends the last hold misses, routing every net again, and a last
+# threshold-voltage round on that database's own extraction (eco_round3.tcl) mends what the
+# reroute moved; registers may go slower in it.
 $(eval $(call stage,isc_top,eco,detail_route,route,flow/scripts/eco_hold.tcl flow/scripts/eco_view.tcl flow/scripts/eco_vt.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl @PRE_ECO_TCL \
-  flow/isc_top/eco_clock_trim.tcl flow/isc_top/eco_round2.tcl flow/isc_top/eco_touchup.tcl flow/isc_top/fresh_sdc.tcl flow/isc_top/clock_chain.tcl flow/scripts/port_register_skew.tcl @LANE_INSERTION_SLOW @LANE_INSERTION_FAST,$(top_results)/5_route.odb))
+  flow/isc_top/eco_clock_trim.tcl flow/isc_top/eco_round2.tcl flow/isc_top/eco_round3.tcl flow/isc_top/eco_touchup.tcl flow/isc_top/fresh_sdc.tcl flow/isc_top/clock_chain.tcl flow/scripts/port_register_skew.tcl @LANE_INSERTION_SLOW @LANE_INSERTION_FAST,$(top_results)/5_route.odb))
 $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	$(call top_run,extract_spef.tcl,5_4_extract) EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=5_route_extracted.spef
 	$(call top_run,../isc_top/fresh_sdc.tcl,5_4_sdc) FRESH_DB=5_3_fillcell.odb \
@@ -114,6 +116,11 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	$(call top_run,eco_vt.tcl,5_5_vt) ECO_VT_DB=5_route.odb ECO_VT_SPEF=5_4_eco.spef ECO_VT_DB_OUT=5_route.odb
 	$(call top_run,eco_hold.tcl,5_6_eco2) NUM_CORES=$(NUM_CORES) ECO_DB_IN=5_route.odb ECO_SPEF=5_4_eco.spef \
 	  ECO_DB_OUT=5_route.odb PRE_ECO_TCL=$(PROJECT_ROOT)/flow/isc_top/eco_round2.tcl
+	$(call top_run,extract_spef.tcl,5_8_extract) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_8_eco2.spef
+	$(call top_run,../isc_top/fresh_sdc.tcl,5_8_sdc) FRESH_DB=5_route.odb FRESH_SPEF=5_8_eco2.spef \
+	  FRESH_SDC_OUT=5_route.sdc
+	$(call top_run,eco_vt.tcl,5_9_vt) ECO_VT_DB=5_route.odb ECO_VT_SPEF=5_8_eco2.spef ECO_VT_DB_OUT=5_route.odb \
+	  PRE_ECO_TCL=$(PROJECT_ROOT)/flow/isc_top/eco_round3.tcl
 	touch $@
 
 # Top finish: final database, netlist and GDS with the lanes merged in

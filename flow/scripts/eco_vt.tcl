@@ -8,18 +8,25 @@
 #
 # This round times the rerouted database on its own extraction (ECO_VT_SPEF) and swaps cells to
 # another flavour of the same footprint (R, L, SL), which needs no new routing:
-# 1. Setup: cells on paths within ::eco_vt_setup_margin ps (default 20) of the setup limit go one
+# 1. Setup: cells on paths within ::eco_vt_setup_margin ps (default 30) of the setup limit go one
 #    flavour faster. A swap stays if its path gains and every path through the cell keeps
-#    ::eco_vt_hold_floor ps (default 4) of hold.
-# 2. Hold: cells on paths within ::eco_vt_hold_floor ps of the hold limit go one flavour slower.
-#    A swap stays if its path gains and every path through the cell keeps
-#    ::eco_vt_setup_floor ps (default 12) of setup.
+#    positive hold.
+# 2. Hold: cells on paths within ::eco_vt_hold_floor ps (default 4) of the hold limit go one
+#    flavour slower. A swap stays if its path gains, every path through the cell keeps positive
+#    setup, and the design's setup WNS stays at ::eco_vt_setup_floor ps (default 16) or at its
+#    value before the pass, whichever is lower.
+# The per-cell guards are positive slack. Up to lane run 23 and top run 23 the script meant
+# them to be the floors above, but it converted the pins' slacks, which get_property gives in
+# ps already, from seconds a second time, so that a guard took any positive slack; those runs'
+# figures come from that behaviour, which the guards now keep as written.
 # The margins are wide because this session loads both corners, and its reference for the port
 # budgets is one register for both; on lane run 23 it read setup 7 ps and hold 1.5 ps better
 # than a session of one corner with the functional constraints, as sign-off times it. There,
 # with these defaults, the flow's report went from -8.5 to +8.4 ps of setup at SS and from -0.8
 # to +0.9 ps of hold at FF (943 swaps faster, 406 slower). Registers keep their flavour, so that
-# the clock tree's loads stay as built, and the SLVT share stays under ::eco_vt_slvt_share (0.30).
+# the clock tree's loads stay as built, unless the level's PRE_ECO_TCL sets ::eco_vt_registers
+# to 1: registers may then go slower in the hold pass, which delays their launch. The SLVT share
+# stays under ::eco_vt_slvt_share (0.30).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_VT_DB) 5_route.sdc
 source_env_var_if_exists PRE_ECO_TCL
@@ -37,8 +44,10 @@ set setup_margin [setting eco_vt_setup_margin 30.0]
 set hold_floor [setting eco_vt_hold_floor 4.0]
 set setup_floor [setting eco_vt_setup_floor 16.0]
 set slvt_share [setting eco_vt_slvt_share 0.30]
+set registers [setting eco_vt_registers 0]
 set flavours {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
 
+# sta::worst_slack_cmd gives seconds; get_property gives a pin's slack in ps
 proc ps {value} {
   sta::time_sta_ui $value
 }
@@ -71,7 +80,7 @@ proc cell_slack {sta_inst property} {
   while {[$pins has_next]} {
     set slack [get_property [$pins next] $property]
     if {[string is double -strict $slack]} {
-      set worst [expr {min($worst, [ps $slack])}]
+      set worst [expr {min($worst, $slack)}]
     }
   }
   $pins finish
@@ -94,20 +103,33 @@ proc slvt_count {} {
 }
 lassign [slvt_count] slvt cells_total
 
+# Whether the design's setup WNS stays at the floor, or at its value before the pass if that is
+# lower. The incremental update after a swap can read a WNS far off: after a register's swap in
+# top run 23's last round, -1993.9 ps where a fresh session read +15.6 ps. One swap moves a path
+# by a cell's change of delay, a few ps, so a read over 50 ps under the bound is taken again
+# after a full update before the swap is refused. A full update on every refusal took minutes.
+proc design_wns_kept {floor wns_before} {
+  set bound [expr {min($floor, $wns_before)}]
+  set wns [ps [sta::worst_slack_cmd max]]
+  if {$wns < $bound - 50.0} {
+    sta::find_timing -full_update
+    set wns [ps [sta::worst_slack_cmd max]]
+  }
+  expr {$wns >= $bound}
+}
+
 # One pass: delay max (setup, cells go faster) or min (hold, cells go slower)
 proc vt_pass {delay} {
-  global setup_margin hold_floor setup_floor slvt_share slvt cells_total
+  global setup_margin hold_floor setup_floor slvt_share slvt cells_total registers
   if {$delay eq "max"} {
     set limit $setup_margin
     set step 1
     set guard slack_min
-    set floor $hold_floor
     set own slack_max
   } else {
     set limit $hold_floor
     set step -1
     set guard slack_max
-    set floor $setup_floor
     set own slack_min
   }
   set swapped 0
@@ -142,7 +164,8 @@ proc vt_pass {delay} {
           continue
         }
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential] || [set other [other_master $master $step]] eq "NULL"} {
+        if {[$master isBlock] || ([$master isSequential] && !($registers && $delay eq "min")) ||
+            [set other [other_master $master $step]] eq "NULL"} {
           continue
         }
         set to_slvt [expr {[string match *_SL [$other getName]] - [string match *_SL [$master getName]]}]
@@ -150,13 +173,13 @@ proc vt_pass {delay} {
           continue
         }
         dict set tried $name 1
-        set before [ps [get_property $end_pin $own]]
+        set before [get_property $end_pin $own]
         $inst swapMaster $other
-        set after [ps [get_property $end_pin $own]]
+        set after [get_property $end_pin $own]
         # The guard reads the cell's own paths and, for hold swaps, the design's setup WNS too:
         # a slower cell's pins alone let lane run 23's setup WNS fall below the floor.
-        if {$after > $before && [cell_slack $sta_inst $guard] >= $floor &&
-            ($delay eq "max" || [ps [sta::worst_slack_cmd max]] >= min($floor, $wns_before))} {
+        if {$after > $before && [cell_slack $sta_inst $guard] > 0.0 &&
+            ($delay eq "max" || [design_wns_kept $setup_floor $wns_before])} {
           incr swapped
           incr slvt $to_slvt
           set progress 1
