@@ -11,8 +11,8 @@ closed and what is open, and signoff/pending gives each open item with its
 figure.
 
 Measured figures below name their run. The latest are lane run 23 and top
-run 23 (runs/isc_run23.rst); sections that name lane run 15 or top run 19
-have not been measured again since, and runs/table.rst lists every run.
+run 23 (runs/isc_run23.rst), and runs/table.rst lists every run. Figures of
+earlier runs stand only where they are kept as history, and say so.
 
 Views
 -----
@@ -58,9 +58,9 @@ whether or not flat timing passed, and the manifest repeats its verdict line.
 The SPEF files are the sign-off run's extraction at SS, TT and FF when that
 run extracted the final netlist (its layout netlist equals ``6_final.v``).
 Otherwise the flow's single ``6_final.spef`` is handed over as
-``isc_lane.spef`` or ``isc_top.spef``. In lane run 15 and top run 19 the three
-sign-off files are identical, since the kit has a single extraction rule file
-(``rcx_patterns.rules``).
+``isc_lane.spef`` or ``isc_top.spef``. In lane run 23 and top run 23 (second
+ECO round) the three sign-off files of each level are identical, byte for
+byte, since the kit has a single extraction rule file (``rcx_patterns.rules``).
 Both netlists are flat, so a slash belongs to an instance name. The sign-off
 SPEF says so with ``*DIVIDER |``, and the flow's SPEF leaves the slashes bare.
 ``scripts/flat_timing.sh`` shows how to read either into OpenSTA.
@@ -88,7 +88,8 @@ Lanes 0 to 3 form the south row in R0, so their pins face north. Lanes 4 to 7
 form the north row mirrored about the x axis (MX, ``FS`` in DEF), so their
 pins face south. Both rows face the spine between them, which holds the hub
 and is 42.39 um tall. ``flow/isc_top/place_lanes.tcl`` places them as below
-(top run 19).
+(read from the final database of top run 23; the origin is the DEF location,
+the lower left corner of the placed outline).
 
 =========  =====  ===========  ====================
 Instance   Row    Orientation  Origin (um)
@@ -105,8 +106,8 @@ u_lane7    north  MX           (899.424, 138.780)
 
 A lane's x must be a multiple of 0.432 um, so that it sits on the M5 track
 grid and on the site grid. Off the tracks the router finds no access point for
-some lane pins. The plain channels are 12 um at most. In top run 19 they are
-11.99 um between lanes and 11.79 um between the keep-out and ``u_lane1``.
+some lane pins. The plain channels are 12 um at most. In top run 23 they are
+11.988 um between lanes and 11.790 um between the keep-out and ``u_lane1``.
 
 Supply
 ------
@@ -153,7 +154,7 @@ Port               What the chip must provide
 
 The AXI master must run on ``s_axi_aclk`` itself. The design holds no
 synchronizer, so an asynchronous master needs its own bridge outside the
-block. The clock pin positions are those of top run 19. The other port groups
+block. The clock pin positions are the centres of their M5 pins in top run 23. The other port groups
 sit on fixed edges: ``row_`` on the north edge above the control column,
 ``gate_`` on the east edge at the spine, and the AXI, reset and test ports on
 the south edge west of the keep-out.
@@ -209,9 +210,10 @@ lane elsewhere balances its clock pin the same way: pin arrival plus the
 measured mean insertion, against the mean arrival at the registers on the
 other side of its ports.
 
-The lane pin chains came after top run 19. In its flat timing the lanes' clock
-pins were up to 144 ps apart at SS, which flat timing saw as skew between the
-lanes' registers (late analysis, build/flat of run 19 with lane run 15):
+History: the lane pin chains came after top run 19. In its flat timing the
+lanes' clock pins were up to 144 ps apart at SS, which flat timing saw as skew
+between the lanes' registers (late analysis, flat timing of top run 19 with
+lane run 15):
 
 ======  ===========================  =======================  ================  ==============
 Corner  Top clk registers (ps)       Lanes' registers, mean   All clk, skew     aclk, skew
@@ -282,7 +284,7 @@ Scan and test mode
 ------------------
 
 Every flop is a scan flop. The lane has two chains (``scan_in[1:0]`` to
-``scan_out[1:0]``), each of 1,576 flops in lane run 15. The top has sixteen.
+``scan_out[1:0]``), each of 1,576 flops in lane run 23. The top has sixteen.
 In the current flow (``flow/isc_top/scan_stitch.tcl``), chain c is stitched
 as follows:
 
@@ -301,13 +303,26 @@ as follows:
 A scan flop has only an inverted output, so a chain inverts its data once per
 flop. The latch does not invert.
 
-Top run 19 was stitched in the earlier order, with ``scan_in[c]`` first
-through the top's flops and then the lane chain, and with the ``s_axi_aclk``
-flops and a lockup latch on ``s_axi_aclk`` at the head of chain 15. Its chains
-0 to 14 hold 1,908 or 1,909 flops and chain 15 holds 2,039 flops and the latch
-(``scripts/sim_scan_shift.sh`` on the final netlists of top run 19 and lane
-run 15, every chain shifting). Take the order from the netlist that you are
-handed, and check its source in the manifest.
+In top run 23 (first ECO round, final netlists of both levels,
+``scripts/sim_scan_shift.sh``, every chain shifting with two seeds), the top's
+5,969 flops and the lanes' 16 chains make chains of 1,688 to 2,160 flops.
+Chain 0 holds the latch and 2,019 flops, 443 of them the top's own:
+
+=====  ======  ====================  =====  ======  ====================
+Chain  Flops   Top's own, lane       Chain  Flops   Top's own, lane
+=====  ======  ====================  =====  ======  ====================
+0      2,019   443, ``u_lane0`` 0    8      2,129   553, ``u_lane4`` 0
+1      1,889   313, ``u_lane0`` 1    9      2,129   553, ``u_lane4`` 1
+2      2,160   584, ``u_lane1`` 0    10     2,160   584, ``u_lane5`` 0
+3      2,160   584, ``u_lane1`` 1    11     2,160   584, ``u_lane5`` 1
+4      1,957   381, ``u_lane2`` 0    12     1,837   261, ``u_lane6`` 0
+5      1,957   381, ``u_lane2`` 1    13     1,838   262, ``u_lane6`` 1
+6      1,706   130, ``u_lane3`` 0    14     1,688   112, ``u_lane7`` 0
+7      1,707   131, ``u_lane3`` 1    15     1,689   113, ``u_lane7`` 1
+=====  ======  ====================  =====  ======  ====================
+
+The ECO rounds after it add no flop. Take the order from the netlist that you
+are handed, and check its source in the manifest.
 
 In ``shift`` mode ``test_mode`` is held at 1, which keeps every SRAM chip
 enable low, so shifting never writes a memory. ``scan_en`` is an ordinary
@@ -315,17 +330,17 @@ input timed on ``clk``, and it is the test enable of every clock gate. Both
 ``clk`` and ``s_axi_aclk`` carry the 200 MHz shift clock in phase. In
 ``func`` both ``test_mode`` and ``scan_en`` are 0.
 
-``scan_en`` does not yet meet the shift period in top run 19. It reached the
-SE pins through chains of slew buffers at both levels, and flat timing read
--2,136.8 ps setup at SS. The current flow builds a scan enable tree at both
-levels instead (``flow/scripts/scan_enable_tree.tcl``), which top run 19 and
-lane run 15 predate.
+``scan_en`` reaches the SE pins through a buffer tree at both levels
+(``flow/scripts/scan_enable_tree.tcl``). With it, shift setup at SS was
++682.2 ps in lane run 23, +763.8 ps in top run 23 and +743.5 ps in flat timing
+of both run-23 layouts, against a shift period of 5,000 ps. Before the tree
+(top run 19, lane run 15), flat timing read -2,136.8 ps.
 
 PLL keep-out
 ------------
 
 The keep-out is 45 x 45 um on the south edge, centred one third of the die
-width from the west corner. In top run 19 it spans x = 355.338 to 400.338 um
+width from the west corner. In top run 23 it spans x = 355.338 to 400.338 um
 and y = 0 to 45 um. ``flow/isc_top/keepout.tcl`` puts a placement blockage and
 routing obstructions on M1 to M7 over it and cuts the rows that cross it, so
 no cell, tap or wire below M8 lies inside it. The M8 and M9 grid straps pass

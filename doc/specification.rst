@@ -551,8 +551,11 @@ SS      194.9 ps                 277.9 ps                 236.4 ps            26
 FF      127.0 ps                 185.6 ps                 156.3 ps            165.6 ps
 ======  =======================  =======================  ==================  ==================
 
-These are estimates, because the lane's trees load the SRAMs' clock pins,
-whose view is typical only. The top's balance step
+The lane as built (lane run 23) reads a mean at its registers of 274.9 ps at
+SS and 170.1 ps at FF; the integration notes (Lane clock pin and the top's
+trees) give its views' figures by corner and edge. These are estimates,
+because the lane's trees load the SRAMs' clock pins, whose view is typical
+only. The top's balance step
 (``flow/isc_top/balance_trees.tcl``) and its ECO read them again on each run.
 
 After the tree builder, the balance step reshapes the top's trees as follows:

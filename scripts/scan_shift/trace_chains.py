@@ -433,7 +433,8 @@ def print_table(title, chains):
         parity = "odd" if chain.inversions() % 2 else "even"
         path = f"{len(chain.flops)} own flops"
         if chain.lanes:
-            path += ", then " + ", ".join(f"{lane} chain {bit}" for lane, bit in chain.lanes)
+            # a count, not an order: the trace keeps no order between own flops and lane chains
+            path += " and " + ", ".join(f"{lane} chain {bit}" for lane, bit in chain.lanes)
         print(f"trace:   {chain.index:>5} {chain.length():>6} {chain.latch_count():>7} {chain.inverters:>9} "
               f"{chain.inversions():>10} {parity:>6}  {path}")
 
