@@ -263,3 +263,47 @@ Trials on the first round's database, none finished:
 The trials' scripts that failed were changed before the next trial, and only the last version
 is in the flow (commit ``87f7520``). The ECO stage of ``flow/isc_top/rules.mk`` runs this
 round after the threshold-voltage round. No build of the whole stage with it has run yet.
+
+Third round: threshold voltage after the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round routes every net again, so its last repairs are judged on estimates, and the
+reroute moves every wire. Its two misses sit on paths where a threshold-voltage swap suffices:
+
+* ``row_data[63]`` (setup -7.5 ps at SS) runs through ``BUFx2`` and ``BUFx3`` hold buffers in R.
+* The scan input of ``u_decision/compare_time[18]`` (hold -2.5 ps at FF) is fed from
+  ``u_decision/compare_event[4]`` through three ``BUFx2_ASAP7_75t_R``, which have no slower
+  flavour. A probe on the same database, in a session of one corner with sign-off's constraints
+  and extraction, swapped the launch register from ``SDFHx1_ASAP7_75t_L`` to ``_R``: the worst
+  hold of its paths went from -2.478 ps to +9.5 ps at FF, and the design's worst hold at FF was
+  then +0.334 ps, on another endpoint. The register's own paths kept over 500 ps of setup in the
+  ECO's session of both corners.
+
+From commit ``5041101`` the ECO stage ends with a third round: extraction of the second
+round's database, its constraints written again (``fresh_sdc.tcl``) and ``eco_vt.tcl`` once more
+(``flow/isc_top/eco_round3.tcl``), with registers allowed to go one flavour slower in the hold
+pass. Two faults of ``eco_vt.tcl`` showed on the way, both fixed in that commit:
+
+* Its check of the design's setup WNS read -1993.9 ps right after the register's swap, where a
+  fresh session read +15.6 ps, and refused the swap. The incremental timing update after a
+  register's master changes gives a false WNS. A read more than 50 ps under the bound is now
+  taken again after a full update. A full update on every refusal took over 10 minutes in the
+  hold pass alone, so it is kept to those reads.
+* Its per-cell guards converted slacks that ``get_property`` gives in ps a second time, so that
+  they took any positive slack (runs 23 and before). They are now written as positive slack,
+  as they acted.
+
+On the second round's database (by hand, ``5_route.odb`` of build run 23), the round made 489
+swaps to a faster flavour and 503 to a slower one; its own view went from setup -6.9 ps and
+hold -2.5 ps to +15.6 ps and +0.7 ps. A session of one corner with sign-off's constraints and
+its extraction of the same routing (a threshold-voltage swap changes no wire) read:
+
+::
+
+   Corner  Setup WNS (func)  Hold WNS (func)  Endpoints under 2 ps
+   SS      +14.9 ps          +22.7 ps         0
+   FF      +167.9 ps         +0.3 ps          0
+
+A first try with the round's setup floor at 8 ps (in place of 16 ps or the WNS before the pass)
+gave 673 slower swaps and setup +8.0 ps in its own view, and kept the hold miss, since the false
+WNS still refused the register. That floor is not in the flow.

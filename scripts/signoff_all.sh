@@ -9,9 +9,10 @@ source scripts/steps.sh
 
 # Run the sign-off tool on each level, the lane first, since the top's check of its levels reads
 # the lane's run. The top then runs in the background on eight cores, most of its time in the
-# design rule check, and the own checks beside it.
-step lane-signoff signoff run signoff/isc_lane.toml -j 12
-step_start top-signoff signoff run signoff/isc_top.toml -j 8
+# design rule check, and the own checks beside it. Each run writes its figures to
+# runs/signoff.csv (--record): this target's runs are the record, which a release commits.
+step lane-signoff signoff run signoff/isc_lane.toml -j 12 --record
+step_start top-signoff signoff run signoff/isc_top.toml -j 8 --record
 
 # Run the own checks on what the tool does not measure
 lane_db=build/isc_lane/results/asap7/isc_lane/base/6_final.odb
