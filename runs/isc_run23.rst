@@ -307,3 +307,63 @@ its extraction of the same routing (a threshold-voltage swap changes no wire) re
 A first try with the round's setup floor at 8 ps (in place of 16 ps or the WNS before the pass)
 gave 673 slower swaps and setup +8.0 ps in its own view, and kept the hold miss, since the false
 WNS still refused the register. That floor is not in the flow.
+
+The finished top (``do-finish`` and ``do-gds`` by hand on that database), whole sign-off run at
+six cores (``signoff run signoff/isc_top.toml -j 6``, about 65 minutes, 3,671 s of them in drc):
+
+::
+
+   SIGNOFF FAIL isc_top (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  slack        30 of 31 items passed
+           fail pending/*: nothing fails under the pending row isc_top:slack: remove the row
+   FAIL  record       14 of 17 items passed
+           fail hold_slack_ns: 0.000334, recorded as -0.03662 (within 0.0167)
+           fail setup_slack_ns: 0.01495, recorded as -0.029808 (within 0.0167)
+           fail cell_area_um2: 5376.8, recorded as 4849.1 (within 97)
+
+Every timing item passes. The two failures are housekeeping: the slack row of signoff/pending
+(removed in commit ``e39159b``) and the figures of runs/signoff.csv, which still hold top run
+21's, since no top run has been recorded. Its figures:
+
+==============================  =====================================================
+Top, sign-off                   Run 23, ECO rounds 2 and 3
+==============================  =====================================================
+func setup, SS                  +14.9 ps (``row_time[10]`` to ``input_time[10]``)
+func hold, FF                   +0.3 ps (``row_data[96]`` to ``input_data[96]``)
+func hold, SS; TT               +22.7 ps; +15.5 ps
+shift setup, SS                 +762.4 ps (``scan_en`` to ``u_lane4/scan_en``)
+shift hold, FF                  +0.3 ps
+Output setup, SS; hold, FF      +121.4 ps (``gate_valid``); +45.6 ps (``s_axi_rresp[1]``)
+Port register skew              ``clk`` 30.3 ps at SS, ``aclk`` 4.5 ps
+Clock slew                      30.7 ps at TT, none of 5,970 pins over 60 ps
+Electrical                      no pin over; worst slew 60.3 ps at SS (``u_lane1/cfg_data[14]``, limit 80 ps)
+IR drop                         VDD 1.54%, VSS 1.33%
+Power (TT)                      179.3 mW
+Cells, cell area                37,260 (scripts/check_slvt.tcl), 5,376.8 um2
+SLVT share                      11.35% (scripts/check_slvt.tcl)
+Coverage; mutants               99.76% lines, 99.35% branches; 90% all, 90% control
+DRC, LVS, routing               pass
+==============================  =====================================================
+
+Own checks on the same final database: scripts/check_top_floorplan.tcl, check_routed.tcl and
+check_slvt.tcl pass, the top's scan shift (16 chains, two seeds) passes and the four-state reset
+simulation passes. The lane's own checks of run 23 stand (unchanged lane).
+
+Flat timing of both sign-off layouts (``scripts/flat_timing.sh``, ``build/flat``):
+
+::
+
+   Mode   Corner | Setup WNS         TNS   Fail |  Hold WNS         TNS   Fail | Port set. Port hold
+   func   slow  |      10.0         0.0      0 |      22.7         0.0      0 |      10.0      57.0
+   shift  slow  |     742.1         0.0      0 |      22.7         0.0      0 |     742.1      57.0
+   func   fast  |     167.9         0.0      0 |       0.3         0.0      0 |     300.2      15.6
+   shift  fast  |    1406.1         0.0      0 |       0.3         0.0      0 |    1406.1      15.6
+   Lanes' mean clk: 24.4 ps apart at SS (20.5 at FF), worst lane 25.9 ps from the top's registers (15.9 at FF)
+   flat: PASS, top flat timing met setup and hold in every mode and corner, and the lanes' clock arrival is within bounds
+
+``scripts/instance_slack.tcl`` wrote doc/instance_slack.rst from it: every instance passes in
+both modes, the worst at +10.0 ps of setup at SS (lane 7, ``rst_n``) and +15.6 ps of hold at FF
+(lane 1, ``res_score[17]``). The ``flat_timing`` pending row is removed.
+
+This top was built by hand stage by stage; the release builds both levels from a clean checkout
+with ``make signoff``, which runs all three rounds in one ECO stage.

@@ -125,12 +125,20 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      over 100 um; ECO on freshly
      written constraints, then
      threshold-voltage swaps
+23r  run 23's database; second ECO  GDS        +15.0     0            +0.3       0         0    5,376.8    37,260
+     round (SLVT hold buffers, a
+     clock pin buffer, all nets
+     rerouted), then a threshold-
+     voltage round with registers
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 Runs 21 and 23 give their sign-off runs' figures and their cell counts from
 scripts/check_slvt.tcl (runs/isc_run21.rst, runs/isc_run23.rst). Run 23 reached global routing at
 -96.1 ps and, with the long-wire repeaters, -63.4 ps (566 endpoints) before detailed routing; its
-whole sign-off run is open on row input hold (73 endpoints) and one clock pin's slew. Run 22 had
+whole sign-off run is open on row input hold (73 endpoints) and one clock pin's slew. Run 23r
+is run 23's database with the second and third ECO rounds, each run by hand on that build with
+the scripts of commit ``5041101``; its whole sign-off run passes every check but the record and
+the removal of its pending slack row. Run 22 had
 only the timing checks of sign-off (runs/isc_run22.rst) and has no row here. Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices
 of flops for the chains (its -807.0 ps is a chain hop from a lane to a flop 1 mm away); run 20
 gives its sign-off run's figures (setup at SS and hold at FF, functional mode) and its top cell

@@ -16,6 +16,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
 set flat_dir build/flat
 set table_file doc/instance_slack.rst
+set run_name ""
 for {set index 0} {$index < [llength $argv]} {incr index} {
     set option [lindex $argv $index]
     if {$index + 1 >= [llength $argv]} { set option "" }
@@ -23,8 +24,9 @@ for {set index 0} {$index < [llength $argv]} {incr index} {
     switch -- $option {
         --flat { set flat_dir [string trimright $value /] }
         --table { set table_file $value }
+        --run { set run_name $value }
         default {
-            puts "usage: scripts/instance_slack.tcl \[--flat DIR\] \[--table FILE\]"
+            puts "usage: scripts/instance_slack.tcl \[--flat DIR\] \[--table FILE\] \[--run NAME\]"
             fail "unknown or incomplete options: $argv"
         }
     }
@@ -143,7 +145,7 @@ that run: setup at SS, and hold at SS and FF. A negative figure means that one
 of the lane's port paths fails in the flat design, inside the lane or in the
 top. Pin is the lane pin of the worst path.
 
-The figures are from the flat run in ``$flat_dir``, [run_origin [lindex $source_lines 0]].
+The figures are from the flat run in ``$flat_dir``[expr {$run_name eq "" ? "" : " ($run_name)"}], [run_origin [lindex $source_lines 0]].
 You can write this page again after another run:
 
 .. code-block:: sh

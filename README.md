@@ -11,88 +11,93 @@ partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 
 ![Routed top (run 23): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
-**Status: the lane is signed off; the top is not.** Lane run 23 passes its whole `signoff run`
-(SIGNOFF PASS isc_lane, recorded in runs/signoff.csv, commit `7d25863`). Top run 23, built on
-lane run 23's views, passes every check of its whole sign-off run but two (runs/isc_run23.rst):
-hold at FF on 73 row ingress inputs, down to -5.4 ps, and the clock slew of one register clock
-pin (85.4 ps at TT against 60 ps). Flat timing of both levels across all eight lanes meets setup
-in both modes (+9.7 ps at SS) and keeps the lanes' clocks within the specification's 41.7 ps, and
-misses only the same row input hold. The lane port budgets were rebudgeted once,
-from run 21's flat timing (commit `e77463d`), and every lane port meets them in the flat run. No
-release has been made. The figures below come from the builds of commit `6668e1f` (lane from
-flow `d852ded`) unless a row names another run.
+**Status: the lane is signed off; the top passes every check of its whole sign-off run but
+its record, on a database built by hand stage by stage.** Lane run 23 passes its whole
+`signoff run` (SIGNOFF PASS isc_lane, recorded in runs/signoff.csv, commit `7d25863`). Top run
+23 with the ECO's second round and a threshold-voltage round after it (run 23r, scripts of
+commit `5041101`) passes every timing, clock, electrical, layout and function check of its
+whole sign-off run. That run still reads FAIL on two housekeeping items: its pending slack row,
+since removed, and runs/signoff.csv, which holds no top run since run 21 (runs/isc_run23.rst).
+Flat timing of both levels across all eight lanes passes in both modes at SS and FF, with the
+lanes' clocks within the specification's 41.7 ps. signoff/pending is empty. The lane port
+budgets were rebudgeted once, from run 21's flat timing (commit `e77463d`). No release has been
+made: a clean-checkout `make signoff` of commit `e39159b`, which builds both levels with all
+three ECO rounds in one stage and records both sign-off runs, is the release candidate, and its
+result is not in this README yet. The figures below come from lane run 23 and top run 23r unless
+a row names another run.
 
 ## Targets and results
 
 Lane figures are from the whole sign-off run of lane run 23. Top figures are from the whole
-sign-off run of top run 23 (first ECO round), flat figures from flat timing of that run
-(runs/isc_run23.rst).
+sign-off run of top run 23r (run 23 with the second and third ECO rounds), flat figures from flat
+timing of lane run 23 and top run 23r (runs/isc_run23.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 1.2 GHz (833.3 ps) | func: setup +16.0 ps at SS, hold +2.3 ps at FF; shift: setup +682.2 ps, hold +2.3 ps | lane run 23 sign-off (PASS) |
-| Core clock, top | 1.2 GHz (833.3 ps) | func: setup +13.6 ps at SS, hold -5.4 ps at FF (73 row ingress endpoints, open); shift: setup +763.8 ps, hold -5.4 ps (open) | top run 23 sign-off |
-| Flat timing across both levels | no failing path | all eight lanes, both levels' sign-off layouts and SPEF: func setup +9.7 ps at SS, shift setup +743.5 ps; hold -5.4 ps at FF on the top's row inputs (open), +25.8 ps at SS | scripts/flat_timing.sh, run 23 |
-| Lane clock spread, flat | 41.7 ps between lanes and to the top | 24.4 ps between lanes, worst lane 36.2 ps from the top's registers at SS; 19.2 ps and 18.7 ps at FF | scripts/flat_timing.sh, run 23 |
-| Lane port budgets | one set, rebudgeted once from flat timing | written from run 21's flat run (doc/budget_table.rst); lane run 23 meets them out of context, and the worst lane port in the flat run has +9.7 ps of setup and +6.6 ps of hold | scripts/rebudget.tcl, commit `e77463d`; runs 23 |
-| Lane instance port slack | none negative | doc/instance_slack.rst: every instance positive in both modes; worst setup +9.7 ps at SS (lane 7, `rst_n`), worst hold +6.6 ps at FF (lane 1, `res_score[17]`) | scripts/instance_slack.tcl, run 23 |
+| Core clock, top | 1.2 GHz (833.3 ps) | func: setup +14.9 ps at SS, hold +0.3 ps at FF; shift: setup +762.4 ps, hold +0.3 ps | top run 23r sign-off (FAIL only on record and a pending row since removed) |
+| Flat timing across both levels | no failing path | all eight lanes, both levels' sign-off layouts and SPEF: func setup +10.0 ps at SS, shift setup +742.1 ps; hold +0.3 ps at FF, +22.7 ps at SS | scripts/flat_timing.sh, runs 23 and 23r (PASS) |
+| Lane clock spread, flat | 41.7 ps between lanes and to the top | 24.4 ps between lanes, worst lane 25.9 ps from the top's registers at SS; 20.5 ps and 15.9 ps at FF | scripts/flat_timing.sh, runs 23 and 23r |
+| Lane port budgets | one set, rebudgeted once from flat timing | written from run 21's flat run (doc/budget_table.rst); lane run 23 meets them out of context, and the worst lane port in the flat run has +10.0 ps of setup and +15.6 ps of hold | scripts/rebudget.tcl, commit `e77463d`; runs 23 and 23r |
+| Lane instance port slack | none negative | doc/instance_slack.rst: every instance positive in both modes; worst setup +10.0 ps at SS (lane 7, `rst_n`), worst hold +15.6 ps at FF (lane 1, `res_score[17]`) | scripts/instance_slack.tcl, runs 23 and 23r |
 | Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload` |
 | Decision after the lane's result | 6 cycles | 6 far lanes, 5 near lanes (assertion) | bench `+test=lanes` |
 | Sustained cell interval | 5,920 cycles | 5,595 | bench `+test=workload` |
 | Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 35,283 placed and routed (taps and fill aside) | lane run 23 sign-off |
-| Top own cells (planned 15,000) | 30,000 | 23,934 synthesized, 37,028 routed (taps and fill aside) | top run 23 sign-off, scripts/check_slvt.tcl |
+| Top own cells (planned 15,000) | 30,000 | 23,934 synthesized, 37,260 routed (taps and fill aside) | top run 23r sign-off, scripts/check_slvt.tcl |
 | Lane utilization | 54% | 56.1% routed | lane run 23 sign-off |
-| Plain channels | 12 um | 11.99 um between lanes | scripts/check_top_floorplan.tcl, run 23 |
-| SLVT share | 35% a level | lane 23.5%, top 10.1% (final databases) | scripts/check_slvt.tcl, run 23 |
-| Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs, run 23 |
-| Mutants caught | 26 of 30, 14 of 20 | lane 90% / 85%, top 90% / 90% | sign-off runs, run 23 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.27%; top 1.54% | sign-off runs, run 23 |
-| Power | none set | lane 20.07 mW; top 179.3 mW with its eight lanes | sign-off runs, run 23 |
-| Scan chains | every chain shifts | lane 2 chains, top 16 chains each starting with one lane chain, all shift on the final netlists | scripts/sim_scan_shift.sh, run 23 |
+| Plain channels | 12 um | 11.988 um between lanes, 11.790 um at the keep-out | scripts/check_top_floorplan.tcl, run 23r |
+| SLVT share | 35% a level | lane 23.5%, top 11.35% (final databases) | scripts/check_slvt.tcl, runs 23 and 23r |
+| Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs, runs 23 and 23r |
+| Mutants caught | 26 of 30, 14 of 20 | lane 90% / 85%, top 90% / 90% | sign-off runs, runs 23 and 23r |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.27%; top 1.54% | sign-off runs, runs 23 and 23r |
+| Power | none set | lane 20.07 mW; top 179.3 mW with its eight lanes | sign-off runs, runs 23 and 23r |
+| Scan chains | every chain shifts | lane 2 chains, top 16 chains each starting with one lane chain, all shift on the final netlists | scripts/sim_scan_shift.sh, runs 23 and 23r |
 | Scan enable | shift timing met | a tree of 3 levels at each level; shift setup met at both levels and flat | runs/isc_run20.rst, run 23 sign-off |
-| Output budgets (review S4) | met | every `gate_` and `row_ready` output: setup at least +54.4 ps at SS, hold at least +82.7 ps at FF | top run 20 sign-off |
-| Clock slew | 60 ps at TT | lane 34.0 ps; top 85.4 ps on one pin of 5,970 (first ECO round), within the limit after the second (timing checks only) | sign-off runs, run 23 |
-| Port register skew | 41.7 ps | lane 24.3 ps, top 31.7 ps | sign-off runs, run 23 |
-| DRC, LVS (metal trace) | clean | lane and top clean, no router violation | sign-off runs, run 23 |
+| Output budgets (review S4) | met | every `gate_` and `row_ready` output: setup at least +121.4 ps at SS (`gate_valid`); every output's hold at least +45.6 ps at FF | top run 23r sign-off |
+| Clock slew | 60 ps at TT | lane 34.0 ps; top 30.7 ps | sign-off runs, runs 23 and 23r |
+| Port register skew | 41.7 ps | lane 24.3 ps, top 30.3 ps | sign-off runs, runs 23 and 23r |
+| DRC, LVS (metal trace) | clean | lane and top clean, no router violation | sign-off runs, runs 23 and 23r |
 
 ## What is closed and what is open
 
-Closed in this pass (runs/isc_run23.rst): the lane's sign-off, the lane-port setup misses of
-flat timing, the top's setup, its slew pins and its port register skew. The lane's views now
-hold every data input to an 80 ps transition, so the top buffers its long wires into the lanes
-and its own timing sees them as flat timing does. Every top signal wire over 100 um gets
-repeaters before the post-tree repair. Both ECOs end with threshold-voltage swaps on the
-rerouted database's own extraction, and the top's ECO reads its constraints again against the
-routed top's own clock arrival.
+Closed (runs/isc_run23.rst): the lane's sign-off; every timing, clock and electrical item of the
+top's sign-off; flat timing across both levels and all eight lanes in both modes at SS and FF;
+the lanes' clock spread. The lane's views hold every data input to an 80 ps transition, so the
+top buffers its long wires into the lanes and its own timing sees them as flat timing does.
+Every top signal wire over 100 um gets repeaters before the post-tree repair. Both ECOs end with
+threshold-voltage swaps on the rerouted database's own extraction, and the top's ECO reads its
+constraints again against the routed top's own clock arrival. The top's ECO then runs a second
+round (SLVT hold buffers on the row inputs, a buffer on a slow clock pin, every net rerouted)
+and a last threshold-voltage round in which registers may go slower, which mended the second
+round's last setup and hold misses without new routing.
 
-Open, each in signoff/pending with its figure: hold on the top's row inputs, where the setup and
-hold windows of those paths leave almost no room (runs/isc_run23.rst gives the arithmetic); the
-clock slew of one top register; and flat timing, which fails on the same row input hold. A second
-ECO round for both is in the flow (commit `87f7520`): it makes the row paths' hold buffers SLVT,
-which cost less setup for the same hold, and gives the one clock pin a buffer. On run 23 it
-routed clean, and the timing checks of sign-off (no whole run) then read the 73 row hold misses
-and the clock slew pin gone, with one row input at -7.5 ps of setup at SS and hold -2.5 ps on
-the scan input of the re-buffered register (runs/isc_run23.rst).
+Open:
 
-Weaknesses found in this pass and not yet fixed:
+* Top run 23r was built stage by stage by hand on one build, and its sign-off run was not
+  recorded. A top signed off from one `make signoff` of a clean checkout, with its figures
+  recorded, is what the release needs; that build of commit `e39159b` is running.
+* The top's hold at FF is +0.3 ps (row_data[96]): the row inputs are timed against a reference
+  register and pay the tree's whole early-late spread, so their setup and hold windows leave
+  little room (runs/isc_run23.rst gives the arithmetic).
 
-* `flow/scripts/eco_vt.tcl` read each cell's own slacks from `get_property`, which gives ps,
-  and converted them as if they were seconds, so that its per-cell floors (4 ps of hold on
-  setup swaps, 16 ps of setup on hold swaps) acted as 0 ps. Run 23's figures come from that
-  behaviour. The script now writes the guards as they acted (positive slack), and its check of
-  the design's setup WNS reads the WNS again after a full timing update where the incremental
-  one reads it over 50 ps off.
+Weaknesses found and not yet fixed:
+
 * The lane's ECO still reads the constraints that its flow wrote after the tree, with the
   reference register chosen then. The top's ECO writes them again first
   (`flow/isc_top/fresh_sdc.tcl`).
 * Lane run 23's threshold-voltage round was run by hand on the database that its ECO stage had
   written, after that stage stopped on a Tcl error once its database was written (its script
-  was edited while it ran), and the stage's stamp was set by hand. A clean build runs the whole
+  was edited while it ran), and the stage's stamp was set by hand. Top run 23r's second and
+  third rounds and its finish were run by hand in the same way. A clean build runs each whole
   stage.
+* Up to run 23, `flow/scripts/eco_vt.tcl` read each cell's own slacks from `get_property`,
+  which gives ps, and converted them as if they were seconds, so that its per-cell floors acted
+  as any positive slack. Run 23's figures come from that behaviour. From commit `5041101` the
+  guards are written as they acted (positive slack), and the design-WNS check reads the WNS
+  again after a full timing update where the incremental update reads it over 50 ps off.
 
-The next pass builds both levels from a clean checkout with `make signoff` and makes release 1.0
-if both levels pass. A clean-clone run of `.ci/run` with an empty HOME on commit `c9878c2`
-passed 7 of 7.
+A clean-clone run of `.ci/run` with an empty HOME on commit `c9878c2` passed 7 of 7.
 
 ## RTL freeze and frozen outlines
 
