@@ -9,7 +9,7 @@ AXI4-Lite on a 2:1 clock. The design targets ASAP7 at 1.2 GHz: one hardened lane
 partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 (`isc_top`), 80 SRAMs in all.
 
-![Routed top (run 23): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
+![Routed top (run 23r): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
 **Status: the lane is signed off; the top passes every check of its whole sign-off run but
 its record, on a database built by hand stage by stage.** Lane run 23 passes its whole
@@ -97,7 +97,7 @@ Weaknesses found and not yet fixed:
   guards are written as they acted (positive slack), and the design-WNS check reads the WNS
   again after a full timing update where the incremental update reads it over 50 ps off.
 
-A clean-clone run of `.ci/run` with an empty HOME on commit `c9878c2` passed 7 of 7.
+A clean-clone run of `.ci/run` with an empty HOME on commit `26c08c6` passed 7 of 7 in about 16 minutes.
 
 ## RTL freeze and frozen outlines
 
