@@ -97,7 +97,7 @@ Weaknesses found and not yet fixed:
   guards are written as they acted (positive slack), and the design-WNS check reads the WNS
   again after a full timing update where the incremental update reads it over 50 ps off.
 
-A clean-clone run of `.ci/run` with an empty HOME on commit `26c08c6` passed 7 of 7 in about 16 minutes.
+A clean-clone run of `.ci/run` with an empty HOME on commit `26c08c6` passed 7 of 7; its steps took 1,785 s, beside a flow run on the same machine.
 
 ## RTL freeze and frozen outlines
 
