@@ -430,7 +430,9 @@ gives a core height of 89.91 um, filled to 53.8%. Because the number of rows
 above the SRAMs depends on the height, the script repeats the sum three times.
 The die is 89.91 + 2 x 2.16 = 94.23 um tall, and its area is 21,829.3 um2.
 Tapcell inserted 1,970 endcaps and 774 taps (80.0 um2 in all). After placement the lane holds 29,630
-cells of 3,858.3 um2, and cells, taps and SRAMs fill 53.6% of the core.
+cells of 3,858.3 um2, and cells, taps and SRAMs fill 53.6% of the core. The clock tree, the
+repairs and the ECO add the rest: as built (lane run 23, routed), the lane holds 35,283 cells
+of 4,371.3 um2, taps and fill aside, and its sign-off run reads a utilization of 56.1%.
 
 All signal pins, the clock included, are M5 pins on the north edge, which
 faces the spine. The configuration pins lie over the weight pair, the crop
