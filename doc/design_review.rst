@@ -104,8 +104,8 @@ Second review
    * - S4
      - Output budgets leave little room for the clock insertion delay, so ``row_ready`` and the ``gate_`` outputs may fail after the trees are built.
      - serious
-     - No change needed. The budgets count from the mean clock arrival at the registers, and the trees hold the port registers near that mean. On the routed top of run 20 every ``gate_`` and ``row_ready`` output meets its budget in both modes: setup at SS at least +54.4 ps (``gate_valid``) and at FF +224.3 ps, hold at SS at least +151.9 ps and at FF +82.7 ps (``gate_time``).
-     - sign-off run of top run 20, output setup and hold items
+     - No change needed. The budgets count from the mean clock arrival at the registers, and the trees hold the port registers near that mean. On the routed top of run 20 every ``gate_`` and ``row_ready`` output meets its budget in both modes: setup at SS at least +54.4 ps (``gate_valid``) and at FF +224.3 ps, hold at SS at least +151.9 ps and at FF +82.7 ps (``gate_time``). On top run 23r every output of the top meets its budget in both modes: setup at SS at least +121.4 ps (``gate_valid``) and at FF +251.4 ps (``row_ready``), hold at SS at least +96.3 ps and at FF +43.0 ps, both on AXI or scan outputs, so the ``gate_`` and ``row_ready`` outputs have at least as much.
+     - sign-off runs of top runs 20 and 23r, output setup and hold items
    * - S5
      - Weights written just after the classifier was disabled mixed old and new weights in lanes that were still computing.
      - serious
