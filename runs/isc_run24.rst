@@ -1,0 +1,73 @@
+Run 24: make signoff from a clean checkout of commit e39159b
+============================================================
+
+Run 24 is the release candidate: ``make signoff`` in a fresh clone of commit ``e39159b`` with
+``build/`` empty, started at 22:15 UTC on this machine (8 flow threads). It builds both levels
+to GDS, with the top's three ECO rounds in one stage, runs ``signoff run --record`` at both
+levels and every own check, and builds the hand-off views. This record was written while the
+top's sign-off run was still going; it gives what had finished.
+
+Lane run 24
+-----------
+
+The lane's stages reran from synthesis. Its ECO's threshold-voltage round made 943 swaps to a
+faster flavour and 408 to a slower one (lane run 23: 943 and 406, with the faults of
+``eco_vt.tcl`` that commit ``5041101`` fixed). Whole sign-off run, in the target, 514 s at 12
+cores:
+
+::
+
+   SIGNOFF PASS isc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +16.0 ps at SS, hold +2.3 ps at FF, port register skew 24.3 ps, clock slew 34.0 ps at TT,
+IR drop 0.27%, 20.07 mW, cell area 4,371.3 um2, mutants 90% and 85%: the figures of lane run
+23, which runs/signoff.csv already holds, so the record left the file unchanged. The lane's own
+checks in the target (floorplan, routed layers, SLVT share, scan shift of both chains) passed.
+
+Top run 24
+----------
+
+The top's stages reran from synthesis on lane run 24's views. The ECO's three rounds, from the
+stage's log (each session's own view, both corners loaded):
+
+===============================  ==================  ==================  ====================
+Round                            Setup WNS           Hold WNS            Swaps or buffers
+===============================  ==================  ==================  ====================
+1, threshold voltage after the   -26.9 to +10.5 ps   -11.3 to -9.1 ps    575 faster, 323
+reroute                                                                  slower
+2, touch-up and hold repair      n/a                 n/a                 no clock pin over
+                                                                         80 ps; 668 hold
+                                                                         buffers made SLVT,
+                                                                         95 endpoints
+                                                                         buffered; hold
+                                                                         repair left some
+                                                                         (RSZ-0064)
+3, threshold voltage after the   -13.0 to +14.7 ps   -3.7 to -1.7 ps     579 faster, 489
+second reroute                                                           slower
+===============================  ==================  ==================  ====================
+
+Build run 23's top (run 23r) had come out of the same rounds at +15.6 ps and +0.7 ps. Run 24's
+first round already differs from run 23's (setup -26.9 ps against +5.0 ps before its
+threshold-voltage round): run 23's top stages were run at several commits, and run 24 is the
+first top built in one pass.
+
+A probe in a session of one corner with sign-off's constraints and its extraction of run 24's
+final top (``build/signoff/isc_top/parasitics``, read while the run went on) read:
+
+::
+
+   Corner  Setup WNS (func)  Hold WNS (func)
+   SS      +14.2 ps          +25.2 ps
+   FF      +169.8 ps         -1.9 ps
+
+   hold at FF under 2 ps: u_row_ingress/input_data[17] -1.858 ps, input_data[15] -0.747 ps,
+   input_data[63] -0.082 ps
+
+So the top's sign-off run will not pass: three row ingress inputs miss hold at FF by up to
+1.9 ps. ``row_data[17]`` has +16.7 ps of setup at SS. Its path holds eleven buffers, six of
+them BUFx2 in SL or L; one flavour slower gives each about 0.25 ps of hold at FF for about
+4 ps of setup at SS (the kit's tables, and 21.4 against 17.3 ps at SS on this path), and the
+last round's guard kept the design's setup WNS (+14.7 ps in its view)
+from falling at all. The path's launch clock is the input delay's reference register, and
+OpenSTA removes no common clock path between it and the capture register (the clock
+reconvergence pessimism is 0), so the path pays the tree's whole early-late spread.

@@ -11,19 +11,18 @@ partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 
 ![Routed top (run 23r): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
-**Status: the lane is signed off; the top passes every check of its whole sign-off run but
-its record, on a database built by hand stage by stage.** Lane run 23 passes its whole
-`signoff run` (SIGNOFF PASS isc_lane, recorded in runs/signoff.csv, commit `7d25863`). Top run
-23 with the ECO's second round and a threshold-voltage round after it (run 23r, scripts of
-commit `5041101`) passes every timing, clock, electrical, layout and function check of its
-whole sign-off run. That run still reads FAIL on two housekeeping items: its pending slack row,
-since removed, and runs/signoff.csv, which holds no top run since run 21 (runs/isc_run23.rst).
-Flat timing of both levels across all eight lanes passes in both modes at SS and FF, with the
-lanes' clocks within the specification's 41.7 ps. signoff/pending is empty. The lane port
-budgets were rebudgeted once, from run 21's flat timing (commit `e77463d`). No release has been
-made: a clean-checkout `make signoff` of commit `e39159b`, which builds both levels with all
-three ECO rounds in one stage and records both sign-off runs, is the release candidate, and its
-result is not in this README yet. The figures below come from lane run 23 and top run 23r unless
+**Status: the lane is signed off; the top is not.** Lane run 23 passes its whole `signoff run`
+(SIGNOFF PASS isc_lane, recorded in runs/signoff.csv, commit `7d25863`), and lane run 24, built
+from a clean checkout by `make signoff`, passes again with the same figures. Top run 23r (run
+23's database with the ECO's second round and a threshold-voltage round after it, each run by
+hand) passes every timing, clock, electrical, layout and function check of its whole sign-off
+run, and flat timing with it passes across all eight lanes (runs/isc_run23.rst). Top run 24,
+built in one pass by the same `make signoff` (commit `e39159b`), misses hold at FF by up to
+1.9 ps on three row ingress inputs, read by a probe with sign-off's constraints and extraction
+while its sign-off run went on (runs/isc_run24.rst, signoff/pending). The row inputs' setup and
+hold windows leave little room, and the ECO's last round cannot buy hold there with threshold
+voltage. No release has been made. The lane port budgets were rebudgeted once, from run 21's
+flat timing (commit `e77463d`). The figures below come from lane run 23 and top run 23r unless
 a row names another run.
 
 ## Targets and results
@@ -74,12 +73,16 @@ round's last setup and hold misses without new routing.
 
 Open:
 
-* Top run 23r was built stage by stage by hand on one build, and its sign-off run was not
-  recorded. A top signed off from one `make signoff` of a clean checkout, with its figures
-  recorded, is what the release needs; that build of commit `e39159b` is running.
-* The top's hold at FF is +0.3 ps (row_data[96]): the row inputs are timed against a reference
-  register and pay the tree's whole early-late spread, so their setup and hold windows leave
-  little room (runs/isc_run23.rst gives the arithmetic).
+* The top from one clean `make signoff` (run 24) misses hold at FF on three row ingress inputs,
+  -1.9 ps at worst (signoff/pending, runs/isc_run24.rst). Top run 23r passed the same checks at
+  +0.3 ps, but it was built by hand, stage by stage, and its sign-off run was not recorded.
+* The row inputs are timed against a reference register, and OpenSTA removes no common clock
+  path between it and the capture register, so each path pays the tree's whole early-late
+  spread. Hold needs about 83 ps of data delay at FF where setup allows about 218 ps at SS, and
+  the hold buffers take 1.6 (SLVT) to 2.2 (RVT) times longer at SS than at FF. A fix that buys
+  hold at a better ratio (wire delay, or a register with a longer clock path at FF only) or a
+  targeted hold buffer with its own reroute is the next step.
+* Release 1.0 waits for a top that passes from a clean build.
 
 Weaknesses found and not yet fixed:
 
