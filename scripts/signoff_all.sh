@@ -11,8 +11,14 @@ source scripts/steps.sh
 # the lane's run. The top then runs in the background on eight cores, most of its time in the
 # design rule check, and the own checks beside it. Each run writes its figures to
 # runs/signoff.csv (--record): this target's runs are the record, which a release commits.
-step lane-signoff signoff run signoff/isc_lane.toml -j 12 --record
-step_start top-signoff signoff run signoff/isc_top.toml -j 8 --record
+# With SIGNOFF_RELEASE=1 both runs also apply the release bars (--release), so that a release
+# from a clean checkout needs one build and one run a level.
+release=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    release=(--release)
+fi
+step lane-signoff signoff run signoff/isc_lane.toml -j 12 --record "${release[@]}"
+step_start top-signoff signoff run signoff/isc_top.toml -j 8 --record "${release[@]}"
 
 # Run the own checks on what the tool does not measure
 lane_db=build/isc_lane/results/asap7/isc_lane/base/6_final.odb
