@@ -63,11 +63,43 @@ final top (``build/signoff/isc_top/parasitics``, read while the run went on) rea
    hold at FF under 2 ps: u_row_ingress/input_data[17] -1.858 ps, input_data[15] -0.747 ps,
    input_data[63] -0.082 ps
 
-So the top's sign-off run will not pass: three row ingress inputs miss hold at FF by up to
-1.9 ps. ``row_data[17]`` has +16.7 ps of setup at SS. Its path holds eleven buffers, six of
+The top's whole sign-off run (in the target, still going when this was written) then read
+the same: ``FAIL slack``, hold -1.858 ps at FF on ``row_data[17]`` to ``input_data[17]`` (3 of
+13,235 endpoints, 2.7 ps in all), and also ``FAIL electrical``:
+
+::
+
+   fail slew/func/SS: 7 pins over; worst u_result_collect/sel_score[82]$_DFF_P_/D 0.3477 ns (at most 0.32),
+        u_result_collect/_08968_/Y 0.3377 ns (at most 0.32)
+
+The drivers over the limit include ``INVx1_ASAP7_75t_R`` (``_08968_``, ``_08986_``), a
+``BUFx2_ASAP7_75t_R`` hold buffer and a register's QN. The second round repairs no slew before
+it routes every net again (``eco_round2.tcl`` leaves ``::eco_design`` unset), and the
+threshold-voltage rounds, which make cells slower in their hold pass, check no slew. Top run
+23r had no pin over.
+
+Three row ingress inputs miss hold at FF by up to 1.9 ps. ``row_data[17]`` has +16.7 ps of setup at SS. Its path holds eleven buffers, six of
 them BUFx2 in SL or L; one flavour slower gives each about 0.25 ps of hold at FF for about
 4 ps of setup at SS (the kit's tables, and 21.4 against 17.3 ps at SS on this path), and the
 last round's guard kept the design's setup WNS (+14.7 ps in its view)
 from falling at all. The path's launch clock is the input delay's reference register, and
 OpenSTA removes no common clock path between it and the capture register (the clock
 reconvergence pessimism is 0), so the path pays the tree's whole early-late spread.
+
+Probe: the capture register's flavour
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Same probe session, the register of each failing input swapped alone:
+
+==============  ======================  ======================  ======================
+Register        L (as built)            R                       SL
+==============  ======================  ======================  ======================
+input_data[17]  setup +16.7, hold -1.9  setup +13.6, hold -2.6  setup +20.6, hold -1.7
+input_data[15]  setup +14.3, hold -0.7  setup +11.2, hold -1.5  setup +18.2, hold -0.5
+input_data[63]  setup +20.6, hold -0.1  setup +16.1, hold +1.2  setup +25.2, hold +1.0
+==============  ======================  ======================  ======================
+
+(ps; setup at SS, hold at FF). An SLVT capture register gives about 4 ps of setup and 0.2 ps of
+hold, so it frees setup for a hold buffer: on ``input_data[17]``, an SLVT register and one
+``BUFx2_ASAP7_75t_SL`` more (10.8 ps at FF, 17.3 ps at SS) would leave about +3 ps of setup and
++9 ps of hold. That needs a new cell and a reroute of its nets.
