@@ -17,9 +17,9 @@ from a clean checkout by `make signoff`, passes again with the same figures. Top
 23's database with the ECO's second round and a threshold-voltage round after it, each run by
 hand) passes every timing, clock, electrical, layout and function check of its whole sign-off
 run, and flat timing with it passes across all eight lanes (runs/isc_run23.rst). Top run 24,
-built in one pass by the same `make signoff` (commit `e39159b`), misses hold at FF by up to
-1.9 ps on three row ingress inputs, read by a probe with sign-off's constraints and extraction
-while its sign-off run went on (runs/isc_run24.rst, signoff/pending). The row inputs' setup and
+built in one pass by the same `make signoff` (commit `e39159b`), fails two checks of its
+sign-off run: hold at FF by up to 1.9 ps on three row ingress inputs, and slew on 7 pins (347.7
+ps at SS against 320 ps) after the ECO's second round (runs/isc_run24.rst, signoff/pending). The row inputs' setup and
 hold windows leave little room, and the ECO's last round cannot buy hold there with threshold
 voltage. No release has been made. The lane port budgets were rebudgeted once, from run 21's
 flat timing (commit `e77463d`). The figures below come from lane run 23 and top run 23r unless
@@ -74,7 +74,9 @@ round's last setup and hold misses without new routing.
 Open:
 
 * The top from one clean `make signoff` (run 24) misses hold at FF on three row ingress inputs,
-  -1.9 ps at worst (signoff/pending, runs/isc_run24.rst). Top run 23r passed the same checks at
+  -1.9 ps at worst, and slew at SS on 7 pins, 347.7 ps at worst against 320 ps
+  (signoff/pending, runs/isc_run24.rst). The ECO's second round repairs no slew before it
+  routes every net again, and its threshold-voltage rounds check no slew. Top run 23r passed the same checks at
   +0.3 ps, but it was built by hand, stage by stage, and its sign-off run was not recorded.
 * The row inputs are timed against a reference register, and OpenSTA removes no common clock
   path between it and the capture register, so each path pays the tree's whole early-late
