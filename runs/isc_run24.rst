@@ -103,3 +103,18 @@ input_data[63]  setup +20.6, hold -0.1  setup +16.1, hold +1.2  setup +25.2, hol
 hold, so it frees setup for a hold buffer: on ``input_data[17]``, an SLVT register and one
 ``BUFx2_ASAP7_75t_SL`` more (10.8 ps at FF, 17.3 ps at SS) would leave about +3 ps of setup and
 +9 ps of hold. That needs a new cell and a reroute of its nets.
+
+Flat timing in the target
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.sh`` on both levels' sign-off layouts of run 24 (768 s): FAIL, on the same
+three row ingress inputs of the top, and on nothing else:
+
+::
+
+   func   fast  |     169.8         0.0      0 |      -1.9        -2.7      3 |     266.2      13.1
+   shift  fast  |    1383.1         0.0      0 |      -1.9        -2.7      3 |    1383.1      13.1
+   Lanes' mean clk: 25.6 ps apart at SS (19.1 at FF), worst lane 33.8 ps from the top's registers (19.0 at FF)
+
+Every lane port passes in all eight instances (worst port hold +13.1 ps at FF). The four-state
+reset simulation passed; the top's scan shift and the hand-off views were still running.
