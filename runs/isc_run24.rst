@@ -4,8 +4,8 @@ Run 24: make signoff from a clean checkout of commit e39159b
 Run 24 is the release candidate: ``make signoff`` in a fresh clone of commit ``e39159b`` with
 ``build/`` empty, started at 22:15 UTC on this machine (8 flow threads). It builds both levels
 to GDS, with the top's three ECO rounds in one stage, runs ``signoff run --record`` at both
-levels and every own check, and builds the hand-off views. This record was written while the
-top's sign-off run was still going; it gives what had finished.
+levels and every own check, and builds the hand-off views. ``make signoff`` ended with exit 2
+after 18,155 s (5 h 3 min); its hand-off views were built (``handoff: PASS``, 36 files).
 
 Lane run 24
 -----------
@@ -118,3 +118,20 @@ three row ingress inputs of the top, and on nothing else:
 
 Every lane port passes in all eight instances (worst port hold +13.1 ps at FF). The four-state
 reset simulation passed; the top's scan shift and the hand-off views were still running.
+
+Top run 24, whole sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the target, 3,356 s at eight cores beside the own checks:
+
+::
+
+   SIGNOFF FAIL isc_top (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 69.42 ps (at most 60), u_crop_broadcast/lane_crop_word[165]$_DFF_P_/CLK; 2 of 5970 pins over
+
+DRC, LVS, routing, IR drop, power, levels and goals passed. The second round's touch-up had
+buffered no clock pin: its bound is 80 ps at SS in the ECO's view, and run 23's one slow pin read
+88.8 ps there and 85.4 ps at TT in sign-off, so a bound at SS near the TT limit of 60 ps, not
+80 ps, is what catches such pins. The run's figures are in runs/signoff.csv (``--record``), with
+the lane's unchanged.

@@ -17,9 +17,10 @@ from a clean checkout by `make signoff`, passes again with the same figures. Top
 23's database with the ECO's second round and a threshold-voltage round after it, each run by
 hand) passes every timing, clock, electrical, layout and function check of its whole sign-off
 run, and flat timing with it passes across all eight lanes (runs/isc_run23.rst). Top run 24,
-built in one pass by the same `make signoff` (commit `e39159b`), fails two checks of its
-sign-off run: hold at FF by up to 1.9 ps on three row ingress inputs, and slew on 7 pins (347.7
-ps at SS against 320 ps) after the ECO's second round. Flat timing of run 24 fails on the same
+built in one pass by the same `make signoff` (commit `e39159b`, 5 h 3 min in all), fails three
+checks of its sign-off run: hold at FF by up to 1.9 ps on three row ingress inputs, slew on 7
+pins (347.7 ps at SS against 320 ps) after the ECO's second round, and clock slew on 2 pins
+(69.4 ps at TT against 60 ps). Flat timing of run 24 fails on the same
 three inputs only (runs/isc_run24.rst, signoff/pending). The row inputs' setup and
 hold windows leave little room, and the ECO's last round cannot buy hold there with threshold
 voltage. No release has been made. The lane port budgets were rebudgeted once, from run 21's
