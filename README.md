@@ -78,7 +78,9 @@ Open:
 * The top from one clean `make signoff` (run 24) misses hold at FF on three row ingress inputs,
   -1.9 ps at worst, and slew at SS on 7 pins, 347.7 ps at worst against 320 ps
   (signoff/pending, runs/isc_run24.rst). The ECO's second round repairs no slew before it
-  routes every net again, and its threshold-voltage rounds check no slew. Top run 23r passed the same checks at
+  routes every net again, and its threshold-voltage rounds check no slew. Two register clock
+  pins read 69.4 ps of slew at TT against 60 ps; the touch-up's bound (80 ps at SS in the ECO's
+  view) let them through. Top run 23r passed the same checks at
   +0.3 ps, but it was built by hand, stage by stage, and its sign-off run was not recorded.
 * The row inputs are timed against a reference register, and OpenSTA removes no common clock
   path between it and the capture register, so each path pays the tree's whole early-late
