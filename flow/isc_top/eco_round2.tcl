@@ -1,14 +1,14 @@
 # Top before the ECO's second round (eco_hold.tcl on the first round's database)
 
-# The touch-up alone (eco_touchup.tcl), then the hold repair with a margin of 2 ps: no slew or
-# setup repair and no clock trim. Every signal net is routed again, as in the first round: with
+# The touch-up (eco_touchup.tcl), then slew and capacitance repair and the hold repair with a
+# margin of 2 ps: no setup repair and no clock trim. Every signal net is routed again, as in the first round: with
 # only the touched nets and their neighbours rerouted, run 23's trial of this round stopped in
 # detailed routing with DRT-1231 after 35 minutes.
 set ::eco_scripts [list [file join [file dirname [info script]] eco_touchup.tcl]]
 set ::eco_reroute all
-# Clock pins over 80 ps of slew at SS get a BUFx4 of their own. Sign-off's limit is 60 ps at TT,
+# Clock pins over 58 ps of slew at SS get a BUFx4 of their own (run 24: 80 ps let two pins at 69.4 ps at TT through). Sign-off's limit is 60 ps at TT,
 # and run 23's one pin over it read 85.4 ps at TT.
-set ::eco_clock_slew_ss 80
+set ::eco_clock_slew_ss 58
 set ::eco_clock_slew_cell BUFx4_ASAP7_75t_L
 # Hold misses under 1 ps: the BUFx2 hold buffers on their paths become SLVT, and those with at
 # least 20 ps of setup left then get one BUFx2_ASAP7_75t_SL more (eco_touchup.tcl gives the
@@ -17,3 +17,7 @@ set ::eco_hold_buffer BUFx2_ASAP7_75t_SL
 set ::eco_touchup_hold 1
 set ::eco_touchup_setup 20
 set ::eco_hold_margin 2
+# Slew and capacitance repair before the hold repair, as in the first round: run 24's round
+# without it routed every net again and left 7 pins over the 320 ps slew limit at SS.
+set ::eco_design 1
+set ::eco_slew_margin 25

@@ -72,6 +72,22 @@ foreach entry $endpoints {
     }
   }
 }
+# The registers of those endpoints become SLVT too, the same footprint: on top run 24's row
+# inputs an SLVT register needed about 4 ps less setup at SS and gave 0.2 ps of hold at FF, which
+# lets more endpoints take the extra buffer below.
+set registers_swapped 0
+foreach entry $endpoints {
+  lassign $entry pin cells
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(SDFH\w*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
+    set faster [[ord::get_db] findMaster "${stem}SL"]
+    if {$faster ne "NULL" && [$faster getWidth] == [[$inst getMaster] getWidth]} {
+      $inst swapMaster $faster
+      incr registers_swapped
+    }
+  }
+}
 set mended 0
 set left 0
 foreach entry $endpoints {
@@ -111,5 +127,5 @@ if {$mended} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::eco_spef
   }
 }
-puts "ECO touchup: [llength $slewed] clock pins buffered; $swapped hold buffers made SLVT;\
-  $mended hold endpoints buffered, $left left"
+puts "ECO touchup: [llength $slewed] clock pins buffered; $swapped hold buffers and\
+  $registers_swapped registers made SLVT; $mended hold endpoints buffered, $left left"

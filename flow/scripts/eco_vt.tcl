@@ -8,13 +8,19 @@
 #
 # This round times the rerouted database on its own extraction (ECO_VT_SPEF) and swaps cells to
 # another flavour of the same footprint (R, L, SL), which needs no new routing:
+# 0. Slew, only where the level's PRE_ECO_TCL sets ::eco_vt_slew to 1: each cell that drives a
+#    pin over ::eco_vt_max_slew ps (default 288, 90% of the kit's 320 ps at SS) goes one flavour
+#    faster if the slew falls and its paths keep positive hold.
 # 1. Setup: cells on paths within ::eco_vt_setup_margin ps (default 30) of the setup limit go one
 #    flavour faster. A swap stays if its path gains and every path through the cell keeps
-#    positive hold.
+#    positive hold (with ::eco_vt_slew: or no less than before).
 # 2. Hold: cells on paths within ::eco_vt_hold_floor ps (default 4) of the hold limit go one
 #    flavour slower. A swap stays if its path gains, every path through the cell keeps positive
-#    setup, and the design's setup WNS stays at ::eco_vt_setup_floor ps (default 16) or at its
-#    value before the pass, whichever is lower.
+#    setup (with ::eco_vt_slew: or no less than before), and the design's setup WNS stays at
+#    ::eco_vt_setup_floor ps (default 16) or at its value before the pass, whichever is lower.
+# With ::eco_vt_slew, a swap in steps 1 and 2 also stays only if no pin of the cell's nets goes
+# over the slew bound, or its slew does not rise. Without it (the lane, and the top's first
+# round) the script behaves as in top run 24, whose lane passed sign-off.
 # The per-cell guards are positive slack. Up to lane run 23 and top run 23 the script meant
 # them to be the floors above, but it converted the pins' slacks, which get_property gives in
 # ps already, from seconds a second time, so that a guard took any positive slack; those runs'
@@ -25,7 +31,8 @@
 # with these defaults, the flow's report went from -8.5 to +8.4 ps of setup at SS and from -0.8
 # to +0.9 ps of hold at FF (943 swaps faster, 406 slower). Registers keep their flavour, so that
 # the clock tree's loads stay as built, unless the level's PRE_ECO_TCL sets ::eco_vt_registers
-# to 1: registers may then go slower in the hold pass, which delays their launch. The SLVT share
+# to 1: registers then take part in every pass. A slower register delays its launch; a faster
+# one (SLVT) also needs less setup time, about 4 ps at SS on top run 24's row inputs. The SLVT share
 # stays under ::eco_vt_slvt_share (0.30).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_VT_DB) 5_route.sdc
@@ -45,6 +52,10 @@ set hold_floor [setting eco_vt_hold_floor 4.0]
 set setup_floor [setting eco_vt_setup_floor 16.0]
 set slvt_share [setting eco_vt_slvt_share 0.30]
 set registers [setting eco_vt_registers 0]
+# Slew bound in ps: 90% of the kit's 320 ps limit at SS, since sign-off reads slews a few per cent
+# above the flow's on the same wires
+set slew_bound [setting eco_vt_max_slew 288.0]
+set slew_checks [setting eco_vt_slew 0]
 set flavours {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
 
 # sta::worst_slack_cmd gives seconds; get_property gives a pin's slack in ps
@@ -86,6 +97,31 @@ proc cell_slack {sta_inst property} {
   $pins finish
   return $worst
 }
+# Worst slew (ps, slowest corner loaded) at any pin of the nets that the cell drives
+proc cell_net_slew {sta_inst} {
+  set worst 0.0
+  set pins [$sta_inst pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![$pin is_driver]} {
+      continue
+    }
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net pin_iterator]
+    while {[$loads has_next]} {
+      set slew [get_property [$loads next] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    $loads finish
+  }
+  $pins finish
+  return $worst
+}
 proc slvt_count {} {
   set count 0
   set all 0
@@ -120,7 +156,8 @@ proc design_wns_kept {floor wns_before} {
 
 # One pass: delay max (setup, cells go faster) or min (hold, cells go slower)
 proc vt_pass {delay} {
-  global setup_margin hold_floor setup_floor slvt_share slvt cells_total registers
+  global setup_margin hold_floor setup_floor slvt_share slvt cells_total registers slew_bound
+  global slew_checks
   if {$delay eq "max"} {
     set limit $setup_margin
     set step 1
@@ -164,7 +201,7 @@ proc vt_pass {delay} {
           continue
         }
         set master [$inst getMaster]
-        if {[$master isBlock] || ([$master isSequential] && !($registers && $delay eq "min")) ||
+        if {[$master isBlock] || ([$master isSequential] && !$registers) ||
             [set other [other_master $master $step]] eq "NULL"} {
           continue
         }
@@ -174,11 +211,22 @@ proc vt_pass {delay} {
         }
         dict set tried $name 1
         set before [get_property $end_pin $own]
+        if {$slew_checks} {
+          set slew_before [cell_net_slew $sta_inst]
+          set guard_before [cell_slack $sta_inst $guard]
+        }
         $inst swapMaster $other
         set after [get_property $end_pin $own]
         # The guard reads the cell's own paths and, for hold swaps, the design's setup WNS too:
         # a slower cell's pins alone let lane run 23's setup WNS fall below the floor.
-        if {$after > $before && [cell_slack $sta_inst $guard] > 0.0 &&
+        set guard_after [cell_slack $sta_inst $guard]
+        if {$slew_checks} {
+          set kept [expr {($guard_after > 0.0 || $guard_after >= $guard_before) &&
+                          [cell_net_slew $sta_inst] <= max($slew_bound, $slew_before)}]
+        } else {
+          set kept [expr {$guard_after > 0.0}]
+        }
+        if {$after > $before && $kept &&
             ($delay eq "max" || [design_wns_kept $setup_floor $wns_before])} {
           incr swapped
           incr slvt $to_slvt
@@ -205,6 +253,42 @@ set before_setup [ps [sta::worst_slack_cmd max]]
 set before_hold [ps [sta::worst_slack_cmd min]]
 puts [format "ECO VT: on the rerouted database, setup WNS %.1f ps, hold WNS %.1f ps" \
   $before_setup $before_hold]
+# Slew: each cell that drives a pin over the bound goes one flavour faster, if its own paths keep
+# positive hold. A second round's reroute, and slower cells of an earlier round, can leave such
+# pins (top run 24: 7 pins over 320 ps at SS, behind INVx1_ASAP7_75t_R and a register's QN).
+proc slew_pass {} {
+  global slew_bound slvt_share slvt cells_total registers
+  set swapped 0
+  set over 0
+  foreach sta_inst [get_cells *] {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || ([$master isSequential] && !$registers)} {
+      continue
+    }
+    set slew_before [cell_net_slew $sta_inst]
+    if {$slew_before <= $slew_bound} {
+      continue
+    }
+    incr over
+    set other [other_master $master 1]
+    if {$other eq "NULL" || ([string match *_SL [$other getName]] && $slvt + 1 > $slvt_share * $cells_total)} {
+      puts [format "ECO VT: %s (%s) drives %.1f ps of slew, no faster flavour" [$inst getName] [$master getName] $slew_before]
+      continue
+    }
+    $inst swapMaster $other
+    if {[cell_net_slew $sta_inst] < $slew_before && [cell_slack $sta_inst slack_min] > 0.0} {
+      incr swapped
+      incr slvt [string match *_SL [$other getName]]
+      puts [format "ECO VT: %s to %s for slew, %.1f to %.1f ps" [$inst getName] [$other getName] $slew_before [cell_net_slew $sta_inst]]
+    } else {
+      $inst swapMaster $master
+    }
+  }
+  puts "ECO VT: $over cells drive pins over $slew_bound ps of slew; $swapped made faster"
+  return $swapped
+}
+set for_slew [expr {$slew_checks ? [slew_pass] : 0}]
 set faster [vt_pass max]
 set slower [vt_pass min]
 set after_setup [ps [sta::worst_slack_cmd max]]

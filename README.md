@@ -82,6 +82,13 @@ Open:
   pins read 69.4 ps of slew at TT against 60 ps; the touch-up's bound (80 ps at SS in the ECO's
   view) let them through. Top run 23r passed the same checks at
   +0.3 ps, but it was built by hand, stage by stage, and its sign-off run was not recorded.
+  The ECO now repairs slew and capacitance before the second round's hold repair
+  (`flow/isc_top/eco_round2.tcl`), bounds clock pins at 58 ps at SS in the touch-up, makes the
+  touch-up's hold endpoint registers SLVT (`flow/isc_top/eco_touchup.tcl`), and the last
+  threshold-voltage round has a slew pass and a slew guard (`flow/scripts/eco_vt.tcl`,
+  `::eco_vt_slew`, set in `flow/isc_top/eco_round3.tcl` only, so that the lane and the top's
+  first round run as in run 24). These fixes have no sign-off result yet; the next clean
+  `make signoff` (run 25) is their first build.
 * The row inputs are timed against a reference register, and OpenSTA removes no common clock
   path between it and the capture register, so each path pays the tree's whole early-late
   spread. Hold needs about 83 ps of data delay at FF where setup allows about 218 ps at SS, and
