@@ -11,14 +11,11 @@ source scripts/steps.sh
 # the lane's run. The top then runs in the background on eight cores, most of its time in the
 # design rule check, and the own checks beside it. Each run writes its figures to
 # runs/signoff.csv (--record): this target's runs are the record, which a release commits.
-# With SIGNOFF_RELEASE=1 both runs also apply the release bars (--release), so that a release
-# from a clean checkout needs one build and one run a level.
-release=()
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-    release=(--release)
-fi
-step lane-signoff signoff run signoff/isc_lane.toml -j 12 --record "${release[@]}"
-step_start top-signoff signoff run signoff/isc_top.toml -j 8 --record "${release[@]}"
+# With SIGNOFF_RELEASE=1, a run a level with the release bars (--release) follows, in
+# build/signoff_release: the tool refuses --record and --release in one run ("CI and releases
+# compare figures with the record; write it in a run of your own", run 25).
+step lane-signoff signoff run signoff/isc_lane.toml -j 12 --record
+step_start top-signoff signoff run signoff/isc_top.toml -j 8 --record
 
 # Run the own checks on what the tool does not measure
 lane_db=build/isc_lane/results/asap7/isc_lane/base/6_final.odb
@@ -36,6 +33,11 @@ step top-scan-shift scripts/sim_scan_shift.sh top
 step flat-timing scripts/flat_timing.sh
 step fourstate scripts/sim_fourstate.sh
 step_join top-signoff
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    step_start top-release signoff run signoff/isc_top.toml -j 8 --release --out build/signoff_release/isc_top
+    step lane-release signoff run signoff/isc_lane.toml -j 6 --release --out build/signoff_release/isc_lane
+    step_join top-release
+fi
 
 echo "signoff: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -160,7 +160,7 @@ signed off.
     make lane-abstract   # the lane's LEF, GDS and Liberty for the top
     make top-final       # the top to GDS with the lanes merged in
     make signoff         # both levels to GDS, signoff on each, the own checks, the hand-off views
-    SIGNOFF_RELEASE=1 make signoff   # the same, with signoff's release bars (--release)
+    SIGNOFF_RELEASE=1 make signoff   # the same, then a run a level with the release bars (--release) in build/signoff_release
     make handoff         # the hand-off views in build/handoff (doc/integration.rst)
     make lane-check top-check
 
