@@ -10,8 +10,10 @@ own around the lanes. The design is not signed off. The README lists what is
 closed and what is open, and signoff/pending gives each open item with its
 figure.
 
-Measured figures below name their run. The latest are lane run 23 and top
-run 23 (runs/isc_run23.rst), and runs/table.rst lists every run. Figures of
+Measured figures below name their run. The latest are lane run 25 and top
+run 25, the clean build of ``make signoff`` at commit ``f103fca`` (runs/isc_run25.rst); lane
+run 25 repeats lane run 23 exactly, so lane figures that name run 23 hold for it, and the top's
+floorplan, pins and tree are those of top run 23 up to its ECO. runs/table.rst lists every run. Figures of
 earlier runs stand only where they are kept as history, and say so.
 
 Views
@@ -131,7 +133,7 @@ their drops add.
 Level  Share per rail  Measured
 =====  ==============  ============================================================
 lane   0.5%            0.27% (lane run 23 sign-off, worst rail)
-top    2.5%            1.54% (top run 23 sign-off, worst rail, bumps as sources)
+top    2.5%            1.38% (top run 25 sign-off, worst rail, VDD; VSS 1.22%)
 =====  ==============  ============================================================
 
 Every active SRAM counts at 1.5 mW, which is an estimate.
@@ -224,14 +226,14 @@ FF      434.1 to 546.7               415.3 to 532.5           162.9             
 
 Within one lane the registers spread at most 50.9 ps at SS and 45.8 ps at FF.
 
-With the measured insertion and the ECO's trim (run 23, flat timing of both sign-off layouts),
+With the measured insertion and the ECO's trim (run 25, flat timing of both sign-off layouts),
 the mean register arrivals of ``clk`` were, in ps:
 
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
 Corner  Top      Lane 0   Lane 1   Lane 2   Lane 3   Lane 4   Lane 5   Lane 6   Lane 7   Spread  Offset
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
-SS      783.7    761.1    747.5    769.4    759.2    760.3    771.9    768.8    758.0    24.4    -36.2
-FF      510.9    501.7    492.2    495.2    511.4    501.2    506.4    494.8    510.4    19.2    -18.7
+SS      763.4    745.5    724.3    746.0    732.5    745.3    748.5    745.6    731.1    24.2    -39.1
+FF      498.7    493.8    478.7    480.9    494.2    493.7    492.7    480.8    493.0    15.5    -20.0
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
 
 Spread is between the lanes and offset is the worst lane's from the top's registers, both within

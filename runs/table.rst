@@ -130,6 +130,14 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      clock pin buffer, all nets
      rerouted), then a threshold-
      voltage round with registers
+24   clean make signoff of commit    GDS        +14.2     0            -1.9       0         0    5,354.7    37,265
+     e39159b: the three ECO rounds
+     in one stage
+25   clean make signoff of commit    GDS        +10.6     0            +0.6       0         0    5,358.7    37,296
+     f103fca: slew repair in the
+     second round, SLVT registers
+     on its hold endpoints, slew
+     pass in the last round
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 Runs 21 and 23 give their sign-off runs' figures and their cell counts from
@@ -138,7 +146,9 @@ scripts/check_slvt.tcl (runs/isc_run21.rst, runs/isc_run23.rst). Run 23 reached 
 whole sign-off run is open on row input hold (73 endpoints) and one clock pin's slew. Run 23r
 is run 23's database with the second and third ECO rounds, each run by hand on that build with
 the scripts of commit ``5041101``; its whole sign-off run passes every check but the record and
-the removal of its pending slack row. Run 22 had
+the removal of its pending slack row. Runs 24 and 25 are clean builds by ``make signoff``, each
+stage run whole (runs/isc_run24.rst, runs/isc_run25.rst); their figures are their sign-off
+runs', their cell counts from scripts/check_slvt.tcl. Run 22 had
 only the timing checks of sign-off (runs/isc_run22.rst) and has no row here. Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices
 of flops for the chains (its -807.0 ps is a chain hop from a lane to a flop 1 mm away); run 20
 gives its sign-off run's figures (setup at SS and hold at FF, functional mode) and its top cell

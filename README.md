@@ -11,91 +11,82 @@ partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 
 ![Routed top (run 23r): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
-**Status: the lane is signed off; the top is not.** Lane run 23 passes its whole `signoff run`
-(SIGNOFF PASS isc_lane, recorded in runs/signoff.csv, commit `7d25863`), and lane run 24, built
-from a clean checkout by `make signoff`, passes again with the same figures. Top run 23r (run
-23's database with the ECO's second round and a threshold-voltage round after it, each run by
-hand) passes every timing, clock, electrical, layout and function check of its whole sign-off
-run, and flat timing with it passes across all eight lanes (runs/isc_run23.rst). Top run 24,
-built in one pass by the same `make signoff` (commit `e39159b`, 5 h 3 min in all), fails three
-checks of its sign-off run: hold at FF by up to 1.9 ps on three row ingress inputs, slew on 7
-pins (347.7 ps at SS against 320 ps) after the ECO's second round, and clock slew on 2 pins
-(69.4 ps at TT against 60 ps). Flat timing of run 24 fails on the same
-three inputs only (runs/isc_run24.rst, signoff/pending). The row inputs' setup and
-hold windows leave little room, and the ECO's last round cannot buy hold there with threshold
-voltage. No release has been made. The lane port budgets were rebudgeted once, from run 21's
-flat timing (commit `e77463d`). The figures below come from lane run 23 and top run 23r unless
-a row names another run.
+**Status: both levels pass their sign-off runs on one clean build (run 25); release 1.0 is not made yet.** From a clean checkout of commit `f103fca`, `make
+signoff` (run 25, 4 h 57 min) built both levels to GDS in one pass, passed every own check
+(floorplans, routed layers, SLVT share, scan shift of all chains, four-state reset) and flat
+timing across all eight lanes, and built the hand-off views. The tool refused its two sign-off
+runs, since that commit passed `--record` and `--release` in one run (fixed in `5ace961`); run by
+hand on the same build with `--record`, the lane reads SIGNOFF PASS with the figures of lane
+runs 23 and 24, and the top reads SIGNOFF PASS, 29 checks (runs/isc_run25.rst); runs/signoff.csv
+is recorded from these runs. signoff/pending is empty (`bbecd0b`). With the release bars
+(`signoff run --release`), the lane passes on the same build (SIGNOFF PASS isc_lane, 29 checks);
+the top's release run has no result yet, so no release has been made. The lane port budgets were rebudgeted once, from run 21's flat timing
+(commit `e77463d`). The figures below come from lane run 23 (equal to lane run 25) and top run
+25 unless a row names another run.
 
 ## Targets and results
 
-Lane figures are from the whole sign-off run of lane run 23. Top figures are from the whole
-sign-off run of top run 23r (run 23 with the second and third ECO rounds), flat figures from flat
-timing of lane run 23 and top run 23r (runs/isc_run23.rst).
+Lane figures are from the whole sign-off run of lane run 23, which lane run 25 repeats exactly.
+Top figures are from the whole sign-off run of top run 25 (clean `make signoff` of commit
+`f103fca`), flat figures from flat timing of lane run 25 and top run 25 on both levels' sign-off
+layouts (runs/isc_run25.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 1.2 GHz (833.3 ps) | func: setup +16.0 ps at SS, hold +2.3 ps at FF; shift: setup +682.2 ps, hold +2.3 ps | lane run 23 sign-off (PASS) |
-| Core clock, top | 1.2 GHz (833.3 ps) | func: setup +14.9 ps at SS, hold +0.3 ps at FF; shift: setup +762.4 ps, hold +0.3 ps | top run 23r sign-off (FAIL only on record and a pending row since removed) |
-| Flat timing across both levels | no failing path | all eight lanes, both levels' sign-off layouts and SPEF: func setup +10.0 ps at SS, shift setup +742.1 ps; hold +0.3 ps at FF, +22.7 ps at SS | scripts/flat_timing.sh, runs 23 and 23r (PASS) |
-| Lane clock spread, flat | 41.7 ps between lanes and to the top | 24.4 ps between lanes, worst lane 25.9 ps from the top's registers at SS; 20.5 ps and 15.9 ps at FF | scripts/flat_timing.sh, runs 23 and 23r |
-| Lane port budgets | one set, rebudgeted once from flat timing | written from run 21's flat run (doc/budget_table.rst); lane run 23 meets them out of context, and the worst lane port in the flat run has +10.0 ps of setup and +15.6 ps of hold | scripts/rebudget.tcl, commit `e77463d`; runs 23 and 23r |
-| Lane instance port slack | none negative | doc/instance_slack.rst: every instance positive in both modes; worst setup +10.0 ps at SS (lane 7, `rst_n`), worst hold +15.6 ps at FF (lane 1, `res_score[17]`) | scripts/instance_slack.tcl, runs 23 and 23r |
+| Core clock, top | 1.2 GHz (833.3 ps) | func: setup +10.6 ps at SS, hold +0.6 ps at FF; shift: setup +753.0 ps, hold +0.6 ps | top run 25 sign-off (PASS) |
+| Flat timing across both levels | no failing path | all eight lanes, both levels' sign-off layouts and SPEF: func setup +10.6 ps at SS, shift setup +729.9 ps; hold +0.6 ps at FF, +24.5 ps at SS | scripts/flat_timing.sh, run 25 (PASS) |
+| Lane clock spread, flat | 41.7 ps between lanes and to the top | 24.2 ps between lanes, worst lane 39.1 ps from the top's registers at SS; 15.5 ps and 20.0 ps at FF | scripts/flat_timing.sh, run 25 |
+| Lane port budgets | one set, rebudgeted once from flat timing | written from run 21's flat run (doc/budget_table.rst); lane run 23 meets them out of context, and the worst lane port in the flat run has +14.8 ps of setup and +7.9 ps of hold | scripts/rebudget.tcl, commit `e77463d`; run 25 |
+| Lane instance port slack | none negative | doc/instance_slack.rst: every instance positive in both modes; worst setup +14.8 ps at SS (lane 0, `crop_word[52]`), worst hold +7.9 ps at FF (lane 1, `res_score[75]`) | scripts/instance_slack.tcl, run 25 |
 | Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload` |
 | Decision after the lane's result | 6 cycles | 6 far lanes, 5 near lanes (assertion) | bench `+test=lanes` |
 | Sustained cell interval | 5,920 cycles | 5,595 | bench `+test=workload` |
 | Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 35,283 placed and routed (taps and fill aside) | lane run 23 sign-off |
-| Top own cells (planned 15,000) | 30,000 | 23,934 synthesized, 37,260 routed (taps and fill aside) | top run 23r sign-off, scripts/check_slvt.tcl |
+| Top own cells (planned 15,000) | 30,000 | 23,934 synthesized, 37,296 routed (taps and fill aside) | top run 25 sign-off, scripts/check_slvt.tcl |
 | Lane utilization | 54% | 56.1% routed | lane run 23 sign-off |
-| Plain channels | 12 um | 11.988 um between lanes, 11.790 um at the keep-out | scripts/check_top_floorplan.tcl, run 23r |
-| SLVT share | 35% a level | lane 23.5%, top 11.35% (final databases) | scripts/check_slvt.tcl, runs 23 and 23r |
-| Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs, runs 23 and 23r |
-| Mutants caught | 26 of 30, 14 of 20 | lane 90% / 85%, top 90% / 90% | sign-off runs, runs 23 and 23r |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.27%; top 1.54% | sign-off runs, runs 23 and 23r |
-| Power | none set | lane 20.07 mW; top 179.3 mW with its eight lanes | sign-off runs, runs 23 and 23r |
-| Scan chains | every chain shifts | lane 2 chains, top 16 chains each starting with one lane chain, all shift on the final netlists | scripts/sim_scan_shift.sh, runs 23 and 23r |
+| Plain channels | 12 um | 11.988 um between lanes (run 25), 11.790 um at the keep-out (run 23r, the same floorplan) | scripts/check_top_floorplan.tcl |
+| SLVT share | 35% a level | lane 23.5%, top 11.57% (final databases) | scripts/check_slvt.tcl, run 25 |
+| Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | sign-off runs, lane run 23, top run 25 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 90% / 85%, top 90% / 90% | sign-off runs, lane run 23, top run 25 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.27%; top 1.38% (VDD; VSS 1.22%) | sign-off runs, lane run 23, top run 25 |
+| Power | none set | lane 20.07 mW; top 179.3 mW with its eight lanes | sign-off runs, lane run 23, top run 25 |
+| Scan chains | every chain shifts | lane 2 chains, top 16 chains each starting with one lane chain, all shift on the final netlists | scripts/sim_scan_shift.sh, run 25 |
 | Scan enable | shift timing met | a tree of 3 levels at each level; shift setup met at both levels and flat | runs/isc_run20.rst, run 23 sign-off |
-| Output budgets (review S4) | met | every `gate_` and `row_ready` output: setup at least +121.4 ps at SS (`gate_valid`); every output's hold at least +45.6 ps at FF | top run 23r sign-off |
-| Clock slew | 60 ps at TT | lane 34.0 ps; top 30.7 ps | sign-off runs, runs 23 and 23r |
-| Port register skew | 41.7 ps | lane 24.3 ps, top 30.3 ps | sign-off runs, runs 23 and 23r |
-| DRC, LVS (metal trace) | clean | lane and top clean, no router violation | sign-off runs, runs 23 and 23r |
+| Output budgets (review S4) | met | every `gate_` and `row_ready` output: setup at least +137.6 ps at SS (`gate_valid`); every output's hold at least +46.0 ps at FF (`s_axi_rvalid`) | top run 25 sign-off |
+| Clock slew | 60 ps at TT | lane 34.0 ps; top 39.6 ps | sign-off runs, lane run 23, top run 25 |
+| Port register skew | 41.7 ps | lane 24.3 ps, top 37.8 ps | sign-off runs, lane run 23, top run 25 |
+| DRC, LVS (metal trace) | clean | lane and top clean (258 rules), no routing violation, LVS metal trace clean | sign-off runs, lane run 23, top run 25 |
 
 ## What is closed and what is open
 
-Closed (runs/isc_run23.rst): the lane's sign-off; every timing, clock and electrical item of the
-top's sign-off; flat timing across both levels and all eight lanes in both modes at SS and FF;
+Closed (runs/isc_run25.rst): the lane's sign-off; the top's sign-off (SIGNOFF PASS, run 25); flat timing across both levels and all eight lanes in both modes at SS and FF;
 the lanes' clock spread. The lane's views hold every data input to an 80 ps transition, so the
 top buffers its long wires into the lanes and its own timing sees them as flat timing does.
 Every top signal wire over 100 um gets repeaters before the post-tree repair. Both ECOs end with
 threshold-voltage swaps on the rerouted database's own extraction, and the top's ECO reads its
 constraints again against the routed top's own clock arrival. The top's ECO then runs a second
-round (SLVT hold buffers on the row inputs, a buffer on a slow clock pin, every net rerouted)
-and a last threshold-voltage round in which registers may go slower, which mended the second
-round's last setup and hold misses without new routing.
+round (slew and capacitance repair, SLVT hold buffers and capture registers on the row inputs,
+a buffer on each clock pin over 58 ps at SS, every net rerouted) and a last threshold-voltage
+round with a slew pass and guard, in which registers take part, which mended the second round's
+last setup and hold misses without new routing (run 25: -9.0 to +10.8 ps of setup and -1.2 to
++0.7 ps of hold in the ECO's view).
 
 Open:
 
-* The top from one clean `make signoff` (run 24) misses hold at FF on three row ingress inputs,
-  -1.9 ps at worst, and slew at SS on 7 pins, 347.7 ps at worst against 320 ps
-  (signoff/pending, runs/isc_run24.rst). The ECO's second round repairs no slew before it
-  routes every net again, and its threshold-voltage rounds check no slew. Two register clock
-  pins read 69.4 ps of slew at TT against 60 ps; the touch-up's bound (80 ps at SS in the ECO's
-  view) let them through. Top run 23r passed the same checks at
-  +0.3 ps, but it was built by hand, stage by stage, and its sign-off run was not recorded.
-  The ECO now repairs slew and capacitance before the second round's hold repair
-  (`flow/isc_top/eco_round2.tcl`), bounds clock pins at 58 ps at SS in the touch-up, makes the
-  touch-up's hold endpoint registers SLVT (`flow/isc_top/eco_touchup.tcl`), and the last
-  threshold-voltage round has a slew pass and a slew guard (`flow/scripts/eco_vt.tcl`,
-  `::eco_vt_slew`, set in `flow/isc_top/eco_round3.tcl` only, so that the lane and the top's
-  first round run as in run 24). These fixes have no sign-off result yet; the next clean
-  `make signoff` (run 25) is their first build.
-* The row inputs are timed against a reference register, and OpenSTA removes no common clock
-  path between it and the capture register, so each path pays the tree's whole early-late
-  spread. Hold needs about 83 ps of data delay at FF where setup allows about 218 ps at SS, and
-  the hold buffers take 1.6 (SLVT) to 2.2 (RVT) times longer at SS than at FF. A fix that buys
-  hold at a better ratio (wire delay, or a register with a longer clock path at FF only) or a
-  targeted hold buffer with its own reroute is the next step.
-* Release 1.0 waits for a top that passes from a clean build.
+* Release 1.0: the top's run with the release bars (`signoff run --release`) on run 25's build
+  (the lane's passed), then the release mark in this README. `make signoff` at `f103fca` asked for them in the
+  recorded runs, which the tool refuses; from `5ace961`, `SIGNOFF_RELEASE=1 make signoff` runs
+  them after the recorded runs.
+* Margins are thin at the top: hold +0.6 ps at FF on row ingress inputs and port register skew
+  37.8 ps against 41.7 ps. The row inputs are timed against a reference register, and OpenSTA
+  removes no common clock path between it and the capture register, so each path pays the
+  tree's whole early-late spread, and each full reroute of the ECO moves their hold by a few
+  ps. The ECO's second round buffers hold endpoints under 1 ps only; the last round cannot add
+  a cell. A last round that buffers the few endpoints left and routes only their nets was tried
+  twice on run 24's top and is not in the flow: the first trial's router stopped with
+  DRT-1231 on an untouched register's SE pin, and the second, with the placed cells held in
+  place, was stopped for memory beside run 25 (runs/isc_run25.rst).
 
 Weaknesses found and not yet fixed:
 
@@ -106,14 +97,17 @@ Weaknesses found and not yet fixed:
   written, after that stage stopped on a Tcl error once its database was written (its script
   was edited while it ran), and the stage's stamp was set by hand. Top run 23r's second and
   third rounds and its finish were run by hand in the same way. A clean build runs each whole
-  stage.
+  stage: runs 24 and 25 did, and lane runs 24 and 25 give lane run 23's figures exactly.
+* Run 25's two sign-off runs were started by hand on its build after `make signoff` had ended,
+  since the tool refused the target's combined `--record --release` runs; the target's own
+  sign-off step has not yet run to a verdict from a clean checkout at `5ace961` or later.
 * Up to run 23, `flow/scripts/eco_vt.tcl` read each cell's own slacks from `get_property`,
   which gives ps, and converted them as if they were seconds, so that its per-cell floors acted
   as any positive slack. Run 23's figures come from that behaviour. From commit `5041101` the
   guards are written as they acted (positive slack), and the design-WNS check reads the WNS
   again after a full timing update where the incremental update reads it over 50 ps off.
 
-A clean-clone run of `.ci/run` with an empty HOME on commit `26c08c6` passed 7 of 7; its steps took 1,785 s, beside a flow run on the same machine.
+A clean-clone run of `.ci/run` with an empty HOME on commit `f103fca` passed 7 of 7; its steps took 1,234 s, beside run 25's lane stages on the same machine.
 
 ## RTL freeze and frozen outlines
 
