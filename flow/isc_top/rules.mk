@@ -13,7 +13,7 @@ top_check = CHECK_DB=$(1) CHECK_CONFIG=flow/isc_top/config.mk \
   $(OPENROAD) -exit -no_init -no_splash scripts/check_top_floorplan.tcl
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-eco top-final top-check \
-  top-early ci-top
+  top-early top-picture ci-top
 
 top-synth: $(top_stamps)/synth.done
 top-floorplan: $(top_stamps)/floorplan.done
@@ -131,6 +131,12 @@ $(top_stamps)/final.done: $(top_stamps)/final.hash
 	$(call top_report,6_final.odb,final,slow,spef) REPORT_SPEF=$(top_results)/6_final.spef
 	$(call top_report,6_final.odb,final,fast,spef) REPORT_SPEF=$(top_results)/6_final.spef
 	touch $@
+
+# Draw the final top with its lanes marked (runs/isc_top_final.png, the README picture)
+top-picture: $(top_stamps)/final.done
+	PICTURE_DB=$(top_results)/6_final.odb PICTURE_SVG=$(top_reports)/isc_top_final.svg \
+	  $(OPENROAD) -exit -no_init -no_splash flow/isc_top/picture.tcl
+	convert $(top_reports)/isc_top_final.svg +dither -colors 24 PNG8:runs/isc_top_final.png
 
 # Top floorplan targets on the placed design
 top-check: $(top_stamps)/place.done
