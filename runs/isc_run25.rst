@@ -167,14 +167,32 @@ build, after the recorded runs, 1,548 s:
 
    SIGNOFF PASS isc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's run with the release bars was started after its recorded run and has no result here.
+The top's run with the release bars, first started after its recorded run, was stopped before
+its verdict when the machine's session ended. It was run again on the same build in the clone at
+``747d993`` (no build input differs from ``f103fca``, so no stage ran again), with
+``signoff run signoff/isc_top.toml -j 7 --release --out build/signoff_release/isc_top``, 4,325 s
+beside run 26's lane stages (the design rule check took most of it):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 336 s
+   PASS  slack        30 of 30 items passed, 338 s
+   PASS  clocks       16 of 16 items passed, 618 s
+   PASS  drc          3 of 3 items passed, 4325 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=179.31 period_ns=0.83333 setup_slack_ns=0.01059 hold_slack_ns=0.000602 timed_endpoints=32673 exceptions=7 excepted_endpoints=64 multicycles=11
+   SIGNOFF PASS isc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release run's figures equal the recorded run's (its record check compares them with
+runs/signoff.csv), so both levels pass with the release bars on run 25's build.
 
 Time
 ~~~~
 
-``make signoff`` took 17,808 s (4 h 57 min) with its sign-off runs refused at once; the top's
-recorded sign-off run takes about 45 minutes more at 12 cores, most of it in the design rule
-check. A clean build with both sign-off runs and both release runs therefore needs about 6 h.
+``make signoff`` took 17,808 s (4 h 57 min) with its sign-off runs refused at once. The sign-off
+runs by hand took 997 s (lane, recorded), 2,689 s (top, recorded, 12 cores), 1,548 s (lane,
+release bars) and 4,325 s (top, release bars, 7 cores). A clean build with both sign-off runs
+and both release runs therefore needs about 6 h.
 
 
 Trial: a fourth ECO round that routes only the touched nets

@@ -9,20 +9,32 @@ AXI4-Lite on a 2:1 clock. The design targets ASAP7 at 1.2 GHz: one hardened lane
 partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 (`isc_top`), 80 SRAMs in all.
 
-![Routed top (run 23r): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
+![Routed top (run 25, `make top-picture`): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
-**Status: both levels pass their sign-off runs on one clean build (run 25); release 1.0 is not made yet.** From a clean checkout of commit `f103fca`, `make
-signoff` (run 25, 4 h 57 min) built both levels to GDS in one pass, passed every own check
-(floorplans, routed layers, SLVT share, scan shift of all chains, four-state reset) and flat
-timing across all eight lanes, and built the hand-off views. The tool refused its two sign-off
-runs, since that commit passed `--record` and `--release` in one run (fixed in `5ace961`); run by
-hand on the same build with `--record`, the lane reads SIGNOFF PASS with the figures of lane
-runs 23 and 24, and the top reads SIGNOFF PASS, 29 checks (runs/isc_run25.rst); runs/signoff.csv
-is recorded from these runs. signoff/pending is empty (`bbecd0b`). With the release bars
-(`signoff run --release`), the lane passes on the same build (SIGNOFF PASS isc_lane, 29 checks);
-the top's release run has no result yet, so no release has been made. The lane port budgets were rebudgeted once, from run 21's flat timing
-(commit `e77463d`). The figures below come from lane run 23 (equal to lane run 25) and top run
-25 unless a row names another run.
+**Status: signed off, release 1.0.** From a clean checkout of commit `f103fca`, `make signoff`
+(run 25, 4 h 57 min) built both levels to GDS in one pass, passed every own check (floorplans,
+routed layers, SLVT share, scan shift of all chains, four-state reset) and flat timing across
+all eight lanes, and built the hand-off views. On that build, `signoff run` reads SIGNOFF PASS
+at both levels, in the recorded runs (lane 28 checks, top 29) and with the release bars (lane
+29, top 30). runs/signoff.csv is recorded from these runs, and signoff/pending is empty. Release
+1.0 is the commit that records the top's release run (runs/isc_run25.rst); its design, flow and
+constraints are those of `f103fca`. One caveat stays: the target's own sign-off step refused
+its runs at `f103fca` (fixed in `5ace961`), so the four sign-off runs were started by hand on
+the build that the target had made. The lane port budgets were rebudgeted once, from run 21's
+flat timing (commit `e77463d`). The figures below come from lane run 23 (equal to lane run 25)
+and top run 25 unless a row names another run.
+
+## Release 1.0
+
+Run 25's sign-off runs, on the build of commit `f103fca` (runs/isc_run25.rst):
+
+| Level | Recorded run (`--record`) | Release bars (`--release`) |
+|---|---|---|
+| `isc_lane` | SIGNOFF PASS, 28 passed, 997 s | SIGNOFF PASS, 29 passed, 1,548 s |
+| `isc_top` | SIGNOFF PASS, 29 passed, 2,689 s | SIGNOFF PASS, 30 passed, 4,325 s |
+
+No item is pending, so the release carries no waived check. The thin margins and the weaknesses
+listed under the open items below still stand.
 
 ## Targets and results
 
@@ -60,7 +72,7 @@ layouts (runs/isc_run25.rst).
 
 ## What is closed and what is open
 
-Closed (runs/isc_run25.rst): the lane's sign-off; the top's sign-off (SIGNOFF PASS, run 25); flat timing across both levels and all eight lanes in both modes at SS and FF;
+Closed (runs/isc_run25.rst): the lane's sign-off; the top's sign-off (SIGNOFF PASS, run 25); both levels with the release bars; flat timing across both levels and all eight lanes in both modes at SS and FF;
 the lanes' clock spread. The lane's views hold every data input to an 80 ps transition, so the
 top buffers its long wires into the lanes and its own timing sees them as flat timing does.
 Every top signal wire over 100 um gets repeaters before the post-tree repair. Both ECOs end with
@@ -74,10 +86,6 @@ last setup and hold misses without new routing (run 25: -9.0 to +10.8 ps of setu
 
 Open:
 
-* Release 1.0: the top's run with the release bars (`signoff run --release`) on run 25's build
-  (the lane's passed), then the release mark in this README. `make signoff` at `f103fca` asked for them in the
-  recorded runs, which the tool refuses; from `5ace961`, `SIGNOFF_RELEASE=1 make signoff` runs
-  them after the recorded runs.
 * Margins are thin at the top: hold +0.6 ps at FF on row ingress inputs and port register skew
   37.8 ps against 41.7 ps. The row inputs are timed against a reference register, and OpenSTA
   removes no common clock path between it and the capture register, so each path pays the
@@ -98,8 +106,8 @@ Weaknesses found and not yet fixed:
   was edited while it ran), and the stage's stamp was set by hand. Top run 23r's second and
   third rounds and its finish were run by hand in the same way. A clean build runs each whole
   stage: runs 24 and 25 did, and lane runs 24 and 25 give lane run 23's figures exactly.
-* Run 25's two sign-off runs were started by hand on its build after `make signoff` had ended,
-  since the tool refused the target's combined `--record --release` runs; the target's own
+* Run 25's four sign-off runs were started by hand on its build after `make signoff` had ended,
+  since the tool refused the target's combined `--record --release` runs. The target's own
   sign-off step has not yet run to a verdict from a clean checkout at `5ace961` or later.
 * Up to run 23, `flow/scripts/eco_vt.tcl` read each cell's own slacks from `get_property`,
   which gives ps, and converted them as if they were seconds, so that its per-cell floors acted
