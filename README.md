@@ -17,8 +17,8 @@ routed layers, SLVT share, scan shift of all chains, four-state reset) and flat 
 all eight lanes, and built the hand-off views. On that build, `signoff run` reads SIGNOFF PASS
 at both levels, in the recorded runs (lane 28 checks, top 29) and with the release bars (lane
 29, top 30). runs/signoff.csv is recorded from these runs, and signoff/pending is empty. Release
-1.0 is the commit that records the top's release run (runs/isc_run25.rst); its design, flow and
-constraints are those of `f103fca`. One caveat stays: the target's own sign-off step refused
+1.0 is commit `cbcbbf2` (tag `release-1.0`), which records the top's release run
+(runs/isc_run25.rst); its design, flow and constraints are those of `f103fca`. One caveat stays: the target's own sign-off step refused
 its runs at `f103fca` (fixed in `5ace961`), so the four sign-off runs were started by hand on
 the build that the target had made. The lane port budgets were rebudgeted once, from run 21's
 flat timing (commit `e77463d`). The figures below come from lane run 23 (equal to lane run 25)
