@@ -2,15 +2,16 @@ Bench coverage and mutants
 ==========================
 
 ``signoff run --only coverage,mutants`` draws 30 mutants over all modules and 20 more in
-control logic at each level, and runs every bench run against each. The figures below
-are from the top's run on commit ``d238f18`` and the lane's run on commit ``95f2a8d``
-(the lane's RTL changed since only in post-processing's pipeline depth).
+control logic at each level, and runs every bench run against each. The lane is tested
+through the top's bench. The figures below are from
+``signoff run --only bench,coverage,mutants`` at both levels on commit ``62db015``, whose
+RTL and bench are those of run 25.
 
 =====  ============  ============  ==========  ============
 Level  Lines         Branches      Mutants     Control
 =====  ============  ============  ==========  ============
-lane   100%          100%          27 of 30    18 of 20
-top    99.75%        99.32%        27 of 30    18 of 20
+lane   100%          100%          27 of 30    17 of 20
+top    99.76%        99.35%        27 of 30    18 of 20
 =====  ============  ============  ==========  ============
 
 Survivors that got better tests
@@ -39,10 +40,40 @@ Survivors that cannot be seen at the ports
 * ``post_process.sv:180``, ``group == 0`` stuck at 1 in a bias select: at W = 6 a wrong
   bias word is loaded in the first bias cycle of group 2 and the right one overwrites it in
   the second, before any tap.
+* ``post_process.sv:76``, ``post_enable`` held at 1 (two mutants, on the first three and on
+  the first five terms): post-processing is clocked in every cycle. Its registers without an
+  enable then follow their inputs between tiles, but every value that reaches a feature
+  write, a sum or a score is formed inside the tile's eight-cycle window, in which the gate
+  is open anyway.
+* ``layer_sequencer.sv:85``, bit 0 of a ``channel_last`` constant inverted: the mutated
+  constant is the default arm's (Yosys's ``$pmux`` pin A), which becomes 5 instead of 0.
+  That arm serves layer 3, whose tiles end on ``tap == 15`` without reading
+  ``channel_last``, and the layer code 3, which is never reached.
+* ``post_process.sv:122``, ``selected_valid`` without its reset: during a core reset it
+  follows ``select_valid``, which is 0 from the second reset cycle on, because the first
+  clears ``tile_done`` and ``active``. It would differ only after a core reset of one cycle,
+  and the specification's minimum is 16 cycles.
+* ``layer_sequencer.sv:107``, ``state == STATE_RUN`` stuck at 1 in ``issue``: ``phase`` is
+  ``PHASE_TAPS`` only in ``STATE_RUN``, since reset, the start of a cell and the end of the
+  last pass all set ``PHASE_BIAS``.
+* ``post_process.sv:239``, channel 2's ``partial`` loaded in every clocked cycle: after an
+  even tile the extra loads leave pixel 0 alone in the top row's maximum. The gate opens
+  again at the odd tile's last tap, and that load recomputes pixel 1 from the held drain and
+  restores the maximum before the odd tile reads it. An even tile starts each window afresh.
+
+With each of the lane's six survivors in place, every bench run gave the same values as
+without it, cycle for cycle, on all eight lanes' result and idle ports, the decision port
+and the AXI responses. That comparison was made with a recording bench outside the
+repository, which a caught mutant (number 12) did change. Scratch equivalence proofs of
+``layer_sequencer`` (SymbiYosys, PDR engine, also not in the repository) closed the survivors
+at lines 85 and 107 at every output of that module; those of post-processing did not finish
+in 30 minutes and were stopped.
 
 Not checked
 -----------
 
 Coverage and mutants run on the RTL only. The bench runs on the synthesized and final
 netlists in sign-off's gate-level simulation check, which passed at both levels in run 25
-(top: 18 of 18 items). The five survivors above are the same in run 25's sign-off runs.
+(top: 18 of 18 items). The survivors above are the same at both levels as in run 25's
+sign-off runs. Sign-off's own proof left the lane's six undecided, so their reasons rest on
+the RTL's cycle behaviour and on the comparison above.
