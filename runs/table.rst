@@ -138,6 +138,10 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      second round, SLVT registers
      on its hold endpoints, slew
      pass in the last round
+26   clean make signoff of commit    GDS        +10.6     0            +0.6       0         0    5,358.7    37,296
+     747d993 (build inputs of
+     f103fca), sign-off runs in
+     the target
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 Runs 21 and 23 give their sign-off runs' figures and their cell counts from
@@ -146,8 +150,8 @@ scripts/check_slvt.tcl (runs/isc_run21.rst, runs/isc_run23.rst). Run 23 reached 
 whole sign-off run is open on row input hold (73 endpoints) and one clock pin's slew. Run 23r
 is run 23's database with the second and third ECO rounds, each run by hand on that build with
 the scripts of commit ``5041101``; its whole sign-off run passes every check but the record and
-the removal of its pending slack row. Runs 24 and 25 are clean builds by ``make signoff``, each
-stage run whole (runs/isc_run24.rst, runs/isc_run25.rst); their figures are their sign-off
+the removal of its pending slack row. Runs 24, 25 and 26 are clean builds by ``make signoff``, each
+stage run whole (runs/isc_run24.rst, runs/isc_run25.rst, runs/isc_run26.rst); their figures are their sign-off
 runs', their cell counts from scripts/check_slvt.tcl. Run 22 had
 only the timing checks of sign-off (runs/isc_run22.rst) and has no row here. Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices
 of flops for the chains (its -807.0 ps is a chain hop from a lane to a flop 1 mm away); run 20

@@ -18,9 +18,12 @@ all eight lanes, and built the hand-off views. On that build, `signoff run` read
 at both levels, in the recorded runs (lane 28 checks, top 29) and with the release bars (lane
 29, top 30). runs/signoff.csv is recorded from these runs, and signoff/pending is empty. Release
 1.0 is commit `cbcbbf2` (tag `release-1.0`), which records the top's release run
-(runs/isc_run25.rst); its design, flow and constraints are those of `f103fca`. One caveat stays: the target's own sign-off step refused
-its runs at `f103fca` (fixed in `5ace961`), so the four sign-off runs were started by hand on
-the build that the target had made. The lane port budgets were rebudgeted once, from run 21's
+(runs/isc_run25.rst); its design, flow and constraints are those of `f103fca`. Run 25's target refused its own sign-off runs (fixed in
+`5ace961`), so its four sign-off runs were started by hand on the build that the target had
+made. Run 26, a clean `SIGNOFF_RELEASE=1 make signoff` of commit `747d993` (the same build
+inputs), rebuilt both levels identically and ran both recorded sign-off runs inside the target
+to SIGNOFF PASS (lane 28 passed, top 29), with every own check passing and runs/signoff.csv
+unchanged (runs/isc_run26.rst). Its release runs had not ended when this README was written. The lane port budgets were rebudgeted once, from run 21's
 flat timing (commit `e77463d`). The figures below come from lane run 23 (equal to lane run 25)
 and top run 25 unless a row names another run.
 
@@ -107,15 +110,17 @@ Weaknesses found and not yet fixed:
   third rounds and its finish were run by hand in the same way. A clean build runs each whole
   stage: runs 24 and 25 did, and lane runs 24 and 25 give lane run 23's figures exactly.
 * Run 25's four sign-off runs were started by hand on its build after `make signoff` had ended,
-  since the tool refused the target's combined `--record --release` runs. The target's own
-  sign-off step has not yet run to a verdict from a clean checkout at `5ace961` or later.
+  since the tool refused the target's combined `--record --release` runs. Run 26 ran the
+  target's recorded runs to SIGNOFF PASS at both levels from a clean checkout of `747d993`; its
+  release runs had not ended when this README was written, so the target's release step has not
+  yet been seen to finish.
 * Up to run 23, `flow/scripts/eco_vt.tcl` read each cell's own slacks from `get_property`,
   which gives ps, and converted them as if they were seconds, so that its per-cell floors acted
   as any positive slack. Run 23's figures come from that behaviour. From commit `5041101` the
   guards are written as they acted (positive slack), and the design-WNS check reads the WNS
   again after a full timing update where the incremental update reads it over 50 ps off.
 
-A clean-clone run of `.ci/run` with an empty HOME on commit `f103fca` passed 7 of 7; its steps took 1,234 s, beside run 25's lane stages on the same machine.
+A clean-clone run of `.ci/run` with an empty HOME on commit `62db015` passed 7 of 7; its steps took 1,243 s, beside run 26's top stages on the same machine.
 
 ## RTL freeze and frozen outlines
 
