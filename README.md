@@ -11,30 +11,32 @@ partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 
 ![Routed top (run 25, `make top-picture`): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
-**Status: signed off, release 1.0.** From a clean checkout of commit `f103fca`, `make signoff`
-(run 25, 4 h 57 min) built both levels to GDS in one pass, passed every own check (floorplans,
-routed layers, SLVT share, scan shift of all chains, four-state reset) and flat timing across
-all eight lanes, and built the hand-off views. On that build, `signoff run` reads SIGNOFF PASS
-at both levels, in the recorded runs (lane 28 checks, top 29) and with the release bars (lane
-29, top 30). runs/signoff.csv is recorded from these runs, and signoff/pending is empty. Release
-1.0 is commit `cbcbbf2` (tag `release-1.0`), which records the top's release run
-(runs/isc_run25.rst); its design, flow and constraints are those of `f103fca`. Run 25's target refused its own sign-off runs (fixed in
-`5ace961`), so its four sign-off runs were started by hand on the build that the target had
-made. Run 26, a clean `SIGNOFF_RELEASE=1 make signoff` of commit `747d993` (the same build
-inputs), rebuilt both levels identically and ran both recorded sign-off runs inside the target
-to SIGNOFF PASS (lane 28 passed, top 29), with every own check passing and runs/signoff.csv
-unchanged (runs/isc_run26.rst). Its release runs had not ended when this README was written. The lane port budgets were rebudgeted once, from run 21's
-flat timing (commit `e77463d`). The figures below come from lane run 23 (equal to lane run 25)
-and top run 25 unless a row names another run.
+**Status: signed off, release 1.0.** From a clean checkout, `make signoff` builds both levels
+to GDS in one pass, and on that build `signoff run` reads SIGNOFF PASS at both levels, every own
+check passes (floorplans, routed layers, SLVT share, scan shift of all chains, four-state
+reset) and flat timing across all eight lanes is met. signoff/pending is empty. Release 1.0 is
+commit `cbcbbf2` (tag `release-1.0`); its design, flow and constraints are those of `f103fca`.
+The lane port budgets were rebudgeted once, from run 21's flat timing (commit `e77463d`). The
+figures below come from lane run 23 (equal to lane runs 25 and 26) and top run 25 (equal to top
+run 26) unless a row names another run.
 
 ## Release 1.0
 
-Run 25's sign-off runs, on the build of commit `f103fca` (runs/isc_run25.rst):
+Run 25 is `SIGNOFF_RELEASE=1 make signoff` of commit `f103fca` from an empty build/ (4 h 57
+min). Its target refused its own sign-off runs, since that commit passed `--record` and
+`--release` in one run (fixed in `5ace961`), so its four sign-off runs were started by hand on
+the build that the target had made (runs/isc_run25.rst):
 
 | Level | Recorded run (`--record`) | Release bars (`--release`) |
 |---|---|---|
 | `isc_lane` | SIGNOFF PASS, 28 passed, 997 s | SIGNOFF PASS, 29 passed, 1,548 s |
 | `isc_top` | SIGNOFF PASS, 29 passed, 2,689 s | SIGNOFF PASS, 30 passed, 4,325 s |
+
+Run 26 is the same target on commit `747d993`, which has the same build inputs. It rebuilt both
+levels exactly as run 25 did and ran both recorded sign-off runs inside the target to SIGNOFF
+PASS (lane 28 passed in 532 s, top 29 passed in 2,808 s), with every own check passing and
+runs/signoff.csv unchanged (runs/isc_run26.rst). Its release runs had not ended when this
+README was written.
 
 No item is pending, so the release carries no waived check. The thin margins and the weaknesses
 listed under the open items below still stand.
