@@ -58,9 +58,17 @@ Flat timing gave run 25's figures: lanes 24.2 ps apart at SS (15.5 ps at FF), wo
 ``u_lane1`` 39.1 ps before the top's registers, worst lane port +14.8 ps of setup and +7.9 ps
 of hold.
 
-Not finished here
------------------
+Release bars
+------------
 
-The release runs (``--release``, one for each level, in ``build/signoff_release``) and the
-hand-off views started at 16:28 and had not ended when this record was written. Release 1.0
-rests on run 25's release runs (runs/isc_run25.rst), on a build that this run repeats.
+The target then ran the release bars, one run a level in ``build/signoff_release``, the lane's
+beside the top's:
+
+::
+
+   signoff: lane-release passed in 745 s
+   SIGNOFF PASS isc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run (started at 16:28, 8 cores) and the hand-off views that follow it had not
+ended when this record was written. Release 1.0 rests on run 25's release runs
+(runs/isc_run25.rst), on a build that this run repeats.

@@ -35,8 +35,8 @@ the build that the target had made (runs/isc_run25.rst):
 Run 26 is the same target on commit `747d993`, which has the same build inputs. It rebuilt both
 levels exactly as run 25 did and ran both recorded sign-off runs inside the target to SIGNOFF
 PASS (lane 28 passed in 532 s, top 29 passed in 2,808 s), with every own check passing and
-runs/signoff.csv unchanged (runs/isc_run26.rst). Its release runs had not ended when this
-README was written.
+runs/signoff.csv unchanged (runs/isc_run26.rst). Its lane release run passed too (SIGNOFF PASS,
+29 passed, 745 s). Its top release run had not ended when this README was written.
 
 No item is pending, so the release carries no waived check. The thin margins and the weaknesses
 listed under the open items below still stand.
@@ -113,9 +113,9 @@ Weaknesses found and not yet fixed:
   stage: runs 24 and 25 did, and lane runs 24 and 25 give lane run 23's figures exactly.
 * Run 25's four sign-off runs were started by hand on its build after `make signoff` had ended,
   since the tool refused the target's combined `--record --release` runs. Run 26 ran the
-  target's recorded runs to SIGNOFF PASS at both levels from a clean checkout of `747d993`; its
-  release runs had not ended when this README was written, so the target's release step has not
-  yet been seen to finish.
+  target's recorded runs to SIGNOFF PASS at both levels from a clean checkout of `747d993`, and
+  the lane's release run too. Its top release run had not ended when this README was written, so
+  the target's release step has not yet been seen to finish.
 * Up to run 23, `flow/scripts/eco_vt.tcl` read each cell's own slacks from `get_property`,
   which gives ps, and converted them as if they were seconds, so that its per-cell floors acted
   as any positive slack. Run 23's figures come from that behaviour. From commit `5041101` the
