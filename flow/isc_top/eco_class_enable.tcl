@@ -554,7 +554,7 @@ report_checks -path_delay max -through [get_pins [lmap cell $::eco_cells {expr {
 # Connect the supplies of the new cells
 global_connect
 
-# Drop the wires of every net whose pins changed, and of the nets the router asked for before
+# Drop the wires of every net whose pins changed
 set touched [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
@@ -564,30 +564,6 @@ foreach net [$block getNets] {
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
     dict set touched $name $net
   }
-}
-# Add the nets that the router named in earlier attempts, by a pin (DRT-1231) or a violation
-set asked 0
-if {[info exists ::env(ECO_EXTRA)] && [file exists $::env(ECO_EXTRA)]} {
-  set stream [open $::env(ECO_EXTRA)]
-  foreach line [split [string trim [read $stream]] "\n"] {
-    lassign $line kind name
-    if {$kind eq "pin"} {
-      set term [$block findITerm $name]
-      if {$term eq "NULL"} {
-        error "ECO: no pin $name in the database"
-      }
-      set net [$term getNet]
-    } elseif {$kind eq "net"} {
-      set net [$block findNet $name]
-    } else {
-      continue
-    }
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr asked
-    }
-  }
-  close $stream
 }
 # With ECO_REROUTE=all every signal net loses its wires, and is routed again from its guides
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
@@ -607,50 +583,24 @@ foreach net [dict values $touched] {
 set stream [open $::env(ECO_NETS_OUT) w]
 puts $stream [join [lsort [dict keys $touched]] "\n"]
 close $stream
-puts "ECO: [dict size $touched] nets to route ($asked named by the router before), $dropped of them had wires"
+puts "ECO: [dict size $touched] nets to route, $dropped of them had wires"
 
-# Route the touched nets
+# With ECO_ROUTE=held the nets are routed in a session of their own with every other wire held
+# (flow/isc_top/held_route.py): this session writes the placed database, its DEF and the new cells
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"} {
+  set stream [open $::env(ECO_CELLS_OUT) w]
+  puts $stream [join [lmap inst $::eco_cells {$inst getName}] "\n"]
+  close $stream
+  write_def $::env(RESULTS_DIR)/5_4_eco_placed.def
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  puts "ECO: placed database written, [llength $::eco_cells] new cells"
+  exit
+}
+
+# Fallback: route every net again from its guides (ECO_REROUTE=all), as release 1.0's first round did
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# Route in the iterations that leave routed nets alone
-# From the third iteration the router rips up routed nets as well, and then stops with DRT-1231 on a
-# pin that it gave no access point because its net was routed (lane trial of run 27: iteration 2,
-# on a register's D pin). Violations left after the second iteration make the attempt fail, and
-# the next attempt routes their nets again too (flow/scripts/route_retry.sh).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-# Judge only the violations on routed-again nets
-# The router also reports shapes of the start that sign-off passed, such as clock nets beside the
-# rails on M1 and M2 (72 Metal Spacing markers on the lane's final database with nothing
-# changed). The other nets of a violation on a routed-again net are routed again in the next
-# attempt.
-set stream [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-set report [read $stream]
-close $stream
-set violations 0
-set start_violations 0
-set ask [dict create]
-foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
-  set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
-  if {[llength [lmap name $nets {expr {[dict exists $touched $name] ? $name : [continue]}}]] == 0} {
-    incr start_violations
-    continue
-  }
-  incr violations
-  foreach name $nets {
-    if {![dict exists $touched $name] && $name ni {VDD VSS}} {
-      dict set ask $name 1
-    }
-  }
-}
-set stream [open $::env(REPORTS_DIR)/5_eco_ask.txt w]
-foreach name [dict keys $ask] {
-  puts $stream "net $name"
-}
-close $stream
-puts "ECO: $violations violations on routed-again nets, $start_violations on the start's nets alone"
-if {$violations > 0} {
-  error "ECO: $violations routing violations left"
-}
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }

@@ -39,10 +39,9 @@ $(top_stamps)/synth.done: $(top_stamps)/synth.hash
 	touch $@
 
 # Class enable ECO on the start database
-# The edits, their placement and the incremental route run in one session. The router runs the two
-# iterations that leave routed nets alone, and the session runs again from the start, with more
-# nets to route, while it stops with DRT-1231 on a pin of another net or leaves violations
-# (flow/scripts/route_retry.sh). The start's stamp hash stands for its database.
+# The edits and their placement run in one session, which writes the placed database. The touched
+# nets are then routed with every other wire held (flow/isc_top/held_route.tcl). The start's stamp
+# hash stands for its database.
 eco_edit = $(call top_run,../isc_top/eco_class_enable.tcl,5_4_eco) NUM_CORES=$(NUM_CORES) \
   ECO_SYNTH=$(top_results)/1_2_yosys.v ECO_DB_OUT=5_route.odb ECO_NETS_OUT=$(top_reports)/eco_nets.txt
 # Release 1.0's second and third rounds: slew and hold repair with a reroute of every net, then
@@ -57,7 +56,8 @@ eco_last_rounds = $(call top_run,extract_spef.tcl,5_5_extract) EXTRACT_DB=5_rout
     FRESH_SDC_OUT=5_route.sdc && \
   $(call top_run,eco_vt.tcl,5_9_vt) ECO_VT_DB=5_route.odb ECO_VT_SPEF=5_8_eco2.spef ECO_VT_DB_OUT=5_route.odb \
     PRE_ECO_TCL=$(PROJECT_ROOT)/flow/isc_top/eco_round3.tcl
-$(eval $(call stage,isc_top,eco,synth,route,flow/isc_top/eco_class_enable.tcl flow/scripts/route_retry.sh \
+$(eval $(call stage,isc_top,eco,synth,route,flow/isc_top/eco_class_enable.tcl flow/isc_top/held_route.tcl \
+  flow/isc_top/held_route.py \
   flow/scripts/extract_spef.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_view.tcl flow/scripts/eco_vt.tcl \
   flow/isc_top/fresh_sdc.tcl flow/isc_top/eco_round2.tcl flow/isc_top/eco_round3.tcl flow/isc_top/eco_touchup.tcl \
   $(start_tree)/build/isc_top/stamps/final.hash,$(top_results)/5_route.odb))
@@ -67,8 +67,9 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	cp $(start_results)/6_final.sdc $(top_results)/5_0_start.sdc
 	cp $(start_results)/6_final.spef $(top_results)/5_0_start.spef
 	cp $(top_results)/5_0_start.sdc $(top_results)/5_route.sdc
-	flow/scripts/route_retry.sh $(top_logs)/5_4_eco.log $(top_reports)/5_eco_ask.txt $(top_results)/eco_extra.txt \
-	  $(eco_edit) ECO_ROUTE_ITERATIONS=1 || \
+	{ $(eco_edit) ECO_ROUTE=held ECO_CELLS_OUT=$(top_reports)/eco_cells.txt && \
+	  $(call top_run,../isc_top/held_route.tcl,5_4_held) HELD_NETS=$(top_reports)/eco_nets.txt \
+	    HELD_CELLS=$(top_reports)/eco_cells.txt; } || \
 	  { echo "eco: no incremental route, so every net is routed again and release 1.0's last rounds follow"; \
 	    $(eco_edit) ECO_REROUTE=all ECO_ROUTE_ITERATIONS=64 && $(eco_last_rounds); }
 	touch $@
