@@ -16,14 +16,14 @@ the top's balance step had put the eight lane clock pins within 42.3 ps of one a
 placement estimates. A trace of run 20's clock paths, on placement estimates and on the extracted
 parasitics of the routed top (SS, ps):
 
-======================  =====================  =====================  ======================
-Lane clock pin          Chain buffers          Placement estimate     Extracted parasitics
-======================  =====================  =====================  ======================
+========================  =====================  =====================  ======================
+Lane clock pin            Chain buffers          Placement estimate     Extracted parasitics
+========================  =====================  =====================  ======================
 ``u_lane0``, ``u_lane4``  0                      522.2                  410.7
-``u_lane1``             4                      not traced             494.7
+``u_lane1``               4                      not traced             494.7
 ``u_lane2``, ``u_lane6``  8                      564.1                  530.6
-``u_lane5``             5                      564.2                  518.6
-======================  =====================  =====================  ======================
+``u_lane5``               5                      564.2                  518.6
+========================  =====================  =====================  ======================
 
 Lanes 0 and 4 hang on one net from a ``BUFx16f`` wire buffer, whose estimated wire took
 123.6 ps and whose routed wire took 65.6 ps: the placement estimate's wire capacitance is far

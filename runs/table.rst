@@ -39,19 +39,19 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  O
      its shift budget), then hold
 20   scan enable tree; ECO routes    GDS        +25.0     0         +6.9       0         0    4,193.9    32,847
      every net again
-21   rebuilt on budgets.tcl (first  GDS        +29.3     0         -1.2       0         0    4,198.0    32,904
+21   rebuilt on budgets.tcl (first   GDS        +29.3     0         -1.2       0         0    4,198.0    32,904
      set); ECO: port register
      clock buffer, placement
      estimates under extracted
      parasitics
-22   rebudgeted port set; ECO hold  GDS        -12.0     -173.9    +3.6       0         0    4,364.8    35,195
+22   rebudgeted port set; ECO hold   GDS        -12.0     -173.9    +3.6       0         0    4,364.8    35,195
      margin 20 ps
-23   ECO: setup margin 20 ps,       GDS        +16.0     0         +2.3       0         0    4,371.3    35,283
+23   ECO: setup margin 20 ps,        GDS        +16.0     0         +2.3       0         0    4,371.3    35,283
      ``scan_out`` at the shift hold
      budget, then threshold-voltage
      swaps on the rerouted lane's
      own extraction
-27   rebuilt on a new machine       GDS        +16.0     0         +2.3       0         0    4,371.3    35,283
+27   rebuilt on a new machine        GDS        +16.0     0         +2.3       0         0    4,371.3    35,283
      (build inputs of f103fca);
      sign-off record unchanged
 ===  ==============================  =========  ========  ========  =========  ========  ===  =========  ======
@@ -128,7 +128,7 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      over 100 um; ECO on freshly
      written constraints, then
      threshold-voltage swaps
-23r  run 23's database; second ECO  GDS        +15.0     0            +0.3       0         0    5,376.8    37,260
+23r  run 23's database; second ECO   GDS        +15.0     0            +0.3       0         0    5,376.8    37,260
      round (SLVT hold buffers, a
      clock pin buffer, all nets
      rerouted), then a threshold-
@@ -145,11 +145,11 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      747d993 (build inputs of
      f103fca), sign-off runs in
      the target
-27s  release 1.0's top rebuilt      GDS        n/a       n/a          n/a        n/a       n/a  n/a        37,296
+27s  release 1.0's top rebuilt       GDS        n/a       n/a          n/a        n/a       n/a  n/a        37,296
      from commit cbcbbf2 (make
      start), the start of 1.1;
      its ECO rounds equal run 25's
-27   release 1.1: class enable      ECO        n/a       n/a          n/a        n/a       n/a  n/a        n/a
+27   release 1.1: class enable       ECO        n/a       n/a          n/a        n/a       n/a  n/a        n/a
      ECO on run 27s (92 cells,
      16 slew buffers, 1 hold
      buffer), routing not finished

@@ -15,7 +15,8 @@
 #   HELD_DB        the ECO's database (same content as HELD_DEF)
 #   HELD_NETS      file: the nets to route, one name a line
 #   HELD_CELLS     file: the new cells, one instance name a line
-#   HELD_DB_OUT    the ECO's database with the routed nets' wires
+#   HELD_DB_OUT    the ECO's database with the routed nets' wires and the start's fill put back
+#   HELD_START_DB  the start database, whose fill cells go back where no new cell is
 #   HELD_REPORTS   folder for the router's reports and the list of nets routed
 #   TECH_LEF, SC_LEF, ADDITIONAL_LEFS, FASTROUTE_TCL, NUM_CORES: from the flow
 #   HELD_ITERATIONS  detailed router's last iteration (default 64)
@@ -254,4 +255,34 @@ for name in sorted(route):
         fail(f"net {name}: the copied wire differs from the routed one")
     copied += 1
 print(f"HELD: copied the wires of {copied} nets into the ECO's database")
+
+# Put back the start's fill cells that no new cell overlaps, by name, master and place; the rest
+# of the rows are filled after this (held_route.tcl)
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, env["HELD_START_DB"])
+new_boxes = []
+for name in new_cells:
+    box = target.findInst(name).getBBox()
+    new_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+restored = 0
+dropped = []
+for inst in start_db.getChip().getBlock().getInsts():
+    if not inst.getMaster().isFiller():
+        continue
+    if target.findInst(inst.getName()) is not None:
+        fail(f"fill cell {inst.getName()} is still in the ECO's database")
+    box = inst.getBBox()
+    if any(box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0
+           for x0, y0, x1, y1 in new_boxes):
+        dropped.append(inst.getName())
+        continue
+    master = target_db.findMaster(inst.getMaster().getName())
+    fill = odb.dbInst_create(target, master, inst.getName())
+    fill.setOrient(inst.getOrient())
+    fill.setLocation(*inst.getLocation())
+    fill.setPlacementStatus(inst.getPlacementStatus())
+    restored += 1
+print(f"HELD: {restored} start fill cells put back, {len(dropped)} under new cells left out")
+with open(os.path.join(reports, "held_fill_removed.txt"), "w") as stream:
+    stream.write("\n".join(sorted(dropped)) + "\n")
 odb.write_db(target_db, env["HELD_DB_OUT"])
