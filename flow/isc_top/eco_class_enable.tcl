@@ -36,7 +36,10 @@ proc new_net {name} {
   return $net
 }
 
-# Add a cell, its output on a new net of its own name, its inputs on the nets given
+# Add a cell, its output on a new net named after it, its inputs on the nets given
+# The net's name differs from the cell's: where a net and a cell share a name, a SPEF reader takes
+# the net's internal nodes (NAME:N) for pins of the cell and drops them (STA-1652 on the final top
+# of run 28's first build, whose new nets then read too fast: hold -28.6 ps at FF).
 set ::eco_cells {}
 set ::beside [dict create]
 proc add_cell {name master inputs {output Y}} {
@@ -52,7 +55,7 @@ proc add_cell {name master inputs {output Y}} {
     $term connect $net
   }
   if {$output ne ""} {
-    [$cell findITerm $output] connect [new_net $name]
+    [$cell findITerm $output] connect [new_net "${name}_net"]
   }
   lappend ::eco_cells $cell
   return $cell
@@ -490,12 +493,13 @@ repair_design -verbose
 collect_new
 legalize
 
-# Size the new cells on new paths short of setup
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -sequence "sizeup" -skip_pin_swap -skip_gate_cloning -verbose
-  collect_new
-  legalize
-}
+# Size the new cells on new paths short of setup by the margin
+# On run 28's first build the final top read compare_below[4] 17 ps worse than this view (+13.6 ps
+# here, -3.7 ps at SS there): a start net beside the new cells, routed again, took 5.6 fF more.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_pin_swap -skip_gate_cloning -verbose
+collect_new
+legalize
 
 # Buffer each endpoint that is short of the hold margin, a buffer a pass
 # An endpoint gets a buffer only while it keeps 30 ps of setup, about twice a BUFx2's delay at SS.

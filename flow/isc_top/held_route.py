@@ -73,8 +73,8 @@ def near_new_cell(layers, box):
 
 
 def wire_shapes(wire):
-    """(layer names, via or None, box, path point) for each shape of a wire"""
-    shapes = []
+    """(layer names, via or None, box, path point) for each shape of a wire, patches too"""
+    shapes = patches(wire)
     itr = odb.dbWirePathItr()
     itr.begin(wire)
     path = odb.dbWirePath()
@@ -90,6 +90,32 @@ def wire_shapes(wire):
             else:
                 shapes.append(({shape.getTechLayer().getName()}, None, shape.getBox(), point))
     return shapes
+
+
+def patches(wire):
+    """The wire's patches (RECT in DEF): the path iterator leaves them out
+    A patch is a rectangle on the current layer, relative to the last point. On run 28's first
+    build the router, not seeing the held nets' patches, routed over them: sign-off's trace found
+    170 shorts, each between a routed net and a held one."""
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x = y = None
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+        elif opcode == odb.dbWireDecoder.RECT:
+            if x is None:
+                fail(f"net {wire.getNet().getName()}: a patch before any point")
+            at = decoder.getJunctionId()
+            x1, y1, x2, y2 = [wire.getData(at + k) for k in range(4)]
+            found.append(({decoder.getLayer().getName()}, None, odb.Rect(x + x1, y + y1, x + x2, y + y2),
+                          odb.Point(x, y)))
+        opcode = decoder.next()
+    return found
 
 
 held = 0
@@ -255,6 +281,7 @@ for name in sorted(route):
         fail(f"net {name}: the copied wire differs from the routed one")
     copied += 1
 print(f"HELD: copied the wires of {copied} nets into the ECO's database")
+
 
 # Put back the start's fill cells that no new cell overlaps, by name, master and place; the rest
 # of the rows are filled after this (held_route.tcl)

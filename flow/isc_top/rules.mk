@@ -40,8 +40,9 @@ $(top_stamps)/synth.done: $(top_stamps)/synth.hash
 
 # Class enable ECO on the start database
 # The edits and their placement run in one session, which writes the placed database. The touched
-# nets are then routed with every other wire held (flow/isc_top/held_route.tcl). The start's stamp
-# hash stands for its database.
+# nets are then routed with every other wire held (flow/isc_top/held_route.tcl), and a
+# threshold-voltage round follows on the routed database's own extraction. The start's stamp hash
+# stands for its database.
 eco_edit = $(call top_run,../isc_top/eco_class_enable.tcl,5_4_eco) NUM_CORES=$(NUM_CORES) \
   ECO_SYNTH=$(top_results)/1_2_yosys.v ECO_DB_OUT=5_route.odb ECO_NETS_OUT=$(top_reports)/eco_nets.txt
 # Release 1.0's second and third rounds: slew and hold repair with a reroute of every net, then
@@ -51,7 +52,10 @@ eco_last_rounds = $(call top_run,extract_spef.tcl,5_5_extract) EXTRACT_DB=5_rout
     FRESH_SDC_OUT=5_route.sdc && \
   $(call top_run,eco_hold.tcl,5_6_eco2) NUM_CORES=$(NUM_CORES) ECO_DB_IN=5_route.odb ECO_SPEF=5_4_eco.spef \
     ECO_DB_OUT=5_route.odb PRE_ECO_TCL=$(PROJECT_ROOT)/flow/isc_top/eco_round2.tcl && \
-  $(call top_run,extract_spef.tcl,5_8_extract) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_8_eco2.spef && \
+  $(eco_vt_round)
+# Threshold-voltage round on the routed ECO's own extraction and constraints: swaps of flavour
+# need no routing, and mend what the route cost the paths beside the new cells
+eco_vt_round = $(call top_run,extract_spef.tcl,5_8_extract) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_8_eco2.spef && \
   $(call top_run,../isc_top/fresh_sdc.tcl,5_8_sdc) FRESH_DB=5_route.odb FRESH_SPEF=5_8_eco2.spef \
     FRESH_SDC_OUT=5_route.sdc && \
   $(call top_run,eco_vt.tcl,5_9_vt) ECO_VT_DB=5_route.odb ECO_VT_SPEF=5_8_eco2.spef ECO_VT_DB_OUT=5_route.odb \
@@ -69,7 +73,7 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	cp $(top_results)/5_0_start.sdc $(top_results)/5_route.sdc
 	{ $(eco_edit) ECO_ROUTE=held ECO_CELLS_OUT=$(top_reports)/eco_cells.txt && \
 	  $(call top_run,../isc_top/held_route.tcl,5_4_held) HELD_NETS=$(top_reports)/eco_nets.txt \
-	    HELD_CELLS=$(top_reports)/eco_cells.txt; } || \
+	    HELD_CELLS=$(top_reports)/eco_cells.txt && $(eco_vt_round); } || \
 	  { echo "eco: no incremental route, so every net is routed again and release 1.0's last rounds follow"; \
 	    $(eco_edit) ECO_REROUTE=all ECO_ROUTE_ITERATIONS=64 && $(eco_last_rounds); }
 	touch $@
