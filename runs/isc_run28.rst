@@ -54,3 +54,85 @@ The ECO stage now routes its nets with every other wire held
 A trial on a copy of the start with 20 nets' wires dropped routed them in 22 s with no violation.
 The fallback (every wire dropped, guides kept, then release 1.0's last rounds) stays in the
 stage for a held route that fails.
+
+Builds
+------
+
+Three ``make signoff`` runs went into the ECO stage on this build:
+
+* ``504485d`` (06:42). The held route converged (915 violations after the first iteration,
+  0 after the fourth), but the finishing step's fill command had been edited in the working tree
+  while the run was in it, and failed; the stage went to the fallback, which was stopped.
+* ``f2234e6`` (07:04). ECO, held route and finish completed. The top's sign-off run found three
+  faults of the ECO, all mended in ``84ae6c4``:
+
+  - A new net had the name of the cell that drives it. A SPEF reader takes a net's internal
+    node ``NAME:N`` for pin ``N`` of cell ``NAME`` when such a cell exists, so 84 new nets were
+    only partly annotated (STA-1652) and read too fast: hold -28.6 ps at FF from
+    ``req_wdata[2]`` to ``class_enable[2]``. Verilator and Yosys refused the netlist for the same
+    reason, so ``frozen``, ``gatesim`` and the scan shift simulation could not run. New nets are
+    now named ``CELL_net``.
+  - The trace of the GDS found 170 shorts, each between a routed net and a held one. The path
+    iterator that the held route used to turn held wires into special wires leaves out the
+    router's patches (RECT in DEF: 60,796 of them on 27,026 nets), so the router did not see
+    them and routed over them. Patches are now held as well, and the copied wires are compared
+    with their sources patch by patch.
+  - Setup -3.7 ps at SS from ``thresh[64]`` to ``compare_below[4]``, against +13.6 ps in the
+    ECO's own view: the start net ``u_decision/place16327`` runs beside the new cells, was routed
+    again and took 5.6 fF more. The new cells are now sized to a 20 ps setup margin, and a
+    threshold-voltage round (``eco_vt.tcl`` with release 1.0's last-round settings) runs on the
+    routed database's own extraction.
+
+* ``84ae6c4`` (08:33), this run's figures.
+
+ECO stage of ``84ae6c4``
+------------------------
+
+``make top-final`` took 27.8 min: the edits 3 min (8 threads), the held route 18 min (4
+threads, 8.7 GB at the router's peak), extraction, constraints and the threshold-voltage round
+3 min, and the finish 4 min.
+
+* Edits: 92 cells, then 16 slew buffers in the mask registers' outputs (8 cells resized), 103
+  new cells sized for setup (42 up, 61 to a faster flavour), and one hold buffer. 109 new cells
+  in all, placed at most 2.1 um from their targets. No start cell moved.
+* In the ECO's own view (start extraction, placement estimates for the new nets), every new or
+  patched endpoint had setup +9.0 ps or more and hold +13.8 ps or more.
+* Mask registers stitched into the clk chain link from ``thresh[56]`` to ``thresh[8]``. The
+  scan trace of the final netlist (``scripts/sim_scan_shift.sh top``) reads 16 chains of 1,687 to
+  2,160 flops with 5,977 top flops in all (5,969 and 8) and one lockup latch, as in release 1.0,
+  and every chain shifts with both seeds.
+* Held route: 158 touched nets and 297 start nets whose wires ran near new cells, 455 in all;
+  38,016 nets held. The router's violation count after each iteration:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1069.
+   [INFO DRT-0199]   Number of violations = 67.
+   [INFO DRT-0199]   Number of violations = 26.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   HELD: 0 violations on routed nets, 0 among held nets alone
+   HELD: copied the wires of 455 nets into the ECO's database
+   HELD: 266624 start fill cells put back, 141 under new cells left out
+
+* Threshold-voltage round:
+
+::
+
+   ECO VT: 648 swaps to a faster flavour and 591 to a slower one; setup WNS 0.9 to 10.3 ps,
+   hold WNS 0.4 to 0.4 ps; SLVT 4393 of 37405 cells
+
+* The flow's final report (one corner a session, functional mode): setup +8.6 ps at SS, hold
+  -0.5 ps at FF on ``row_data[53]``. Sign-off times hold positive (below); its figures stand.
+
+The ECO's cells on the top (``make eco-picture``, runs/isc_top_eco_cells.png): mask registers
+beside ``THRESH`` in the control column, the taps beside the AXI request registers down to the
+die's lower edge, and the compare terms in the hub.
+
+Sign-off of run 28
+------------------
+
+Top release-bar run: SIGNOFF FAIL isc_top, 29 passed, failed routing and drc. Top recorded run
+(restarted after an out-of-memory kill): SIGNOFF FAIL, 28 passed, failed routing and drc. Lane
+release-bar run: SIGNOFF PASS isc_lane, 29 passed. The drc failure has not been read yet.

@@ -15,16 +15,16 @@ isc_lane,timed_endpoints,17549
 isc_lane,wire_length_um,200562
 isc_top,bench_interval_cycles,5595
 isc_top,bench_latency_cycles,27811
-isc_top,cell_area_um2,5358.75
+isc_top,cell_area_um2,5372.66
 isc_top,core_area_um2,260674
 isc_top,die_area_um2,266568
 isc_top,excepted_endpoints,64
 isc_top,exceptions,7
-isc_top,hold_slack_ns,0.000602
+isc_top,hold_slack_ns,0.000828
 isc_top,multicycles,11
 isc_top,period_ns,0.833334
-isc_top,power_mw,179.312
-isc_top,setup_slack_ns,0.01059
-isc_top,synth_cells,23934
-isc_top,timed_endpoints,32673
-isc_top,wire_length_um,757145
+isc_top,power_mw,179.333
+isc_top,setup_slack_ns,0.010406
+isc_top,synth_cells,24314
+isc_top,timed_endpoints,32713
+isc_top,wire_length_um,761464

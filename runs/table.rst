@@ -153,6 +153,10 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      ECO on run 27s (92 cells,
      16 slew buffers, 1 hold
      buffer), routing not finished
+28   release 1.1: ECO on run 27s,    GDS        +10.4     0            +0.8       0         0    n/a        37,405
+     held route of 455 nets,
+     threshold-voltage round
+     (make signoff of 84ae6c4)
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 Runs 21 and 23 give their sign-off runs' figures and their cell counts from
@@ -163,7 +167,11 @@ is run 23's database with the second and third ECO rounds, each run by hand on t
 the scripts of commit ``5041101``; its whole sign-off run passes every check but the record and
 the removal of its pending slack row. Run 27 (runs/isc_run27.rst) is release 1.1's first build: run 27s is release 1.0's top rebuilt by
 ``make start``, equal to run 25 by ``scripts/check_start.sh``, and run 27 the class enable ECO on
-it, whose cell count and figures wait for its route and sign-off runs. Runs 24, 25 and 26 are clean builds by ``make signoff``, each
+it, whose route did not converge. Run 28 (runs/isc_run28.rst) is the ECO with the held route,
+built by ``make signoff`` of ``84ae6c4`` on run 27's saved lane and start stages: its setup and
+hold are flat timing's (``scripts/flat_timing.sh``), its cell count from
+``scripts/check_slvt.tcl``, and its DRC column the router's; sign-off's ``routing`` check reads
+226 spacing violations beside the rerouted nets. Runs 24, 25 and 26 are clean builds by ``make signoff``, each
 stage run whole (runs/isc_run24.rst, runs/isc_run25.rst, runs/isc_run26.rst); their figures are their sign-off
 runs', their cell counts from scripts/check_slvt.tcl. Run 22 had
 only the timing checks of sign-off (runs/isc_run22.rst) and has no row here. Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices

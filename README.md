@@ -9,14 +9,14 @@ AXI4-Lite on a 2:1 clock. The design targets ASAP7 at 1.2 GHz: one hardened lane
 partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 (`isc_top`), 80 SRAMs in all.
 
-![Routed top (release 1.0, run 25, `make top-picture`): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
+![Routed top (release 1.1 build, run 28, `make top-picture`): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
 ## Releases
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
 | 1.0 | `cbcbbf2` | first release | SIGNOFF PASS at both levels, recorded and with the release bars (run 25) |
-| 1.1 | not released | `CLASS_ENABLE` at 0x018, made as an ECO on release 1.0's routed top | not run yet |
+| 1.1 | not released (built from `84ae6c4`, run 28) | `CLASS_ENABLE` at 0x018, made as an ECO on release 1.0's routed top | `isc_lane` SIGNOFF PASS; `isc_top` SIGNOFF FAIL on `routing` (226 spacing violations beside the rerouted nets) and `drc`; 29 other checks pass, `frozen`, `equiv` and `rtl` among them (runs/isc_run28.rst) |
 
 Release 1.0 was built by a clean `make signoff` of commit `f103fca` (the same design, flow and
 constraints as `cbcbbf2`). Its sign-off runs (runs/isc_run25.rst):
@@ -30,7 +30,9 @@ Release 1.1 adds a class sort enable (doc/specification.rst, Releases). The froz
 model and testbench stay as they are; the change is a patch in `eco/release-1.1/`, which make
 applies to a copy in `build/release-1.1`. `make start` rebuilds release 1.0's final top from the
 files of commit `cbcbbf2`, and `make top-final` adds the new cells to it in free sites, routes
-the changed nets and finishes the top. The lane is built once and serves both releases.
+the changed nets with every other wire held (`flow/isc_top/held_route.py`), runs a
+threshold-voltage round and finishes the top. The lane is built once and serves both releases.
+The ECO's cells on the top are in runs/isc_top_eco_cells.png.
 
 ## Targets and results
 
@@ -66,29 +68,36 @@ commit `f103fca`, from the whole sign-off runs unless the row names another sour
 Closed: release 1.0, signed off at both levels with the release bars, every own check and flat
 timing across all eight lanes (runs/isc_run25.rst; run 26 rebuilt it exactly, runs/isc_run26.rst).
 
+Closed for release 1.1: its documents, patches and make targets; its function checks (bench 14
+of 14, coverage 99.84% of lines and 99.57% of branches, mutants 27 of 30 and 18 of 20,
+runs/bench_mutants.rst); the start rebuilt equal to run 25 (runs/isc_run27.rst); and the ECO's
+route, which converges with every other wire held (0 router violations after six iterations on
+455 nets, runs/isc_run28.rst).
+
 Open:
 
-* Release 1.1. Its documents, RTL and test patches and make targets are in place, and its
-  function checks pass (bench 14 of 14, coverage 99.84% of lines and 99.57% of branches, mutants
-  27 of 30 and 18 of 20, runs/bench_mutants.rst). Run 27 rebuilt the lane on a new machine (its
-  sign-off run in `make signoff` passes, runs/signoff.csv unchanged) and the start, equal to run
-  25 by `scripts/check_start.sh` (runs/isc_run27.rst). On the start's final database the ECO's
-  edits time positive in its own view (new endpoints setup +9.0 ps and hold +13.8 ps or more).
-  Its incremental route's first attempt left 51 violations on rerouted nets after the router's
-  two iterations (1,054, then 308 in all), and the retry that reroutes their 24 other nets has
-  not run. The finish, the top's 1.1 sign-off run, the own checks and flat timing on the ECO's
-  layout, the release bars and the hand-off views have not run.
+* Release 1.1 at `isc_top`: sign-off's `routing` check. Run 28 (`make signoff` of `84ae6c4`,
+  on run 27's saved lane and start stages) built the ECO's top, and the top's release-bar run
+  failed `routing` and `drc` and passed 29 checks (`frozen`, `equiv`, `rtl`, `slack`, `lvs`
+  results in runs/isc_run28.rst). `routing` reads 226 spacing violations (Corner_Spacing on M2
+  to M4, cut spacing on V3, end-of-line on M2) in the control column, 220 of them between a
+  rerouted net and a held start net: the held route keeps the held wires as special wires, and
+  the router keeps only minimum spacing to those. The next fix releases the held nets beside
+  routed wires and routes them too; a first trial of that did not route the released nets and
+  is not in the flow.
+* Release 1.1's recorded sign-off run and the lane's release bars on run 28's build, and the
+  release itself, wait for that fix. The lane's recorded sign-off run in run 28 passed (SIGNOFF
+  PASS, 28 passed), as did every own check at both levels and flat timing of the ECO's top with
+  the lanes (func setup +10.4 ps at SS, hold +0.8 ps at FF, shift setup +733.4 ps; lanes 24.1 ps
+  apart, worst lane 39.2 ps from the top's registers; doc/instance_slack.rst).
 * Margins are thin at release 1.0's top: hold +0.6 ps at FF on the row ingress inputs and port
   register skew 37.8 ps against 41.7 ps (runs/isc_run25.rst).
 
 Weaknesses found and not yet fixed:
 
-* A route of only the touched nets costs a whole-die pass of the detailed router, as long as a
-  full route's first pass, and from its third iteration the router rips up routed nets and stops
-  with DRT-1231 on pins to which it gave no access point (lane trial of run 27). The ECO stage
-  therefore runs two iterations an attempt and routes the nets of the violations left in the
-  next attempt, which has not yet been seen to converge on the top.
-
+* The held route's router does not apply the corner, end-of-line and cut-spacing rules to held
+  wires (above), and the flow's own checks do not look for such violations; only sign-off's
+  `routing` check does.
 * The lane's ECO reads the constraints that its flow wrote after the tree, with the reference
   register chosen then. The top's ECO writes them again first (`flow/isc_top/fresh_sdc.tcl`).
 * Six lane mutants survive with no test that kills them. Each is argued not observable at the
