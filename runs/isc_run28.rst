@@ -135,4 +135,27 @@ Sign-off of run 28
 
 Top release-bar run: SIGNOFF FAIL isc_top, 29 passed, failed routing and drc. Top recorded run
 (restarted after an out-of-memory kill): SIGNOFF FAIL, 28 passed, failed routing and drc. Lane
-release-bar run: SIGNOFF PASS isc_lane, 29 passed. The drc failure has not been read yet.
+release-bar run: SIGNOFF PASS isc_lane, 29 passed.
+
+Both failures have one cause. ``routing`` reads 226 violations (``routing/violations.txt`` of the
+release-bar run), all in the control column (x 324 to 348 um, y 66 to 92 um) and beside the
+decision's compare stage (about 524, 102 um):
+
+=====================================  ==========
+Rule, layer                            Count
+=====================================  ==========
+Corner spacing, M2                     22
+Corner spacing, M3                     150
+Corner spacing, M4                     1
+Cut spacing table, V3                  27
+End-of-line keep-out, M2               21
+Spacing end of line, M2                5
+=====================================  ==========
+
+220 of them lie between a routed net and a held one, and 6 between two held nets that a routed
+net's vias join. ``drc`` fails on the same corners in the GDS: M2.S.6 (22) and M3.S.6 (139),
+the deck's corner-to-corner spacing. Its other 301,139 markers fall in rules that stock blocks
+break too, which the tool does not judge; at the one place compared (V7.M8.AUX.2 at 966.0,
+112.7 um), release 1.0's GDS has the same V7 and M8 shapes. The held
+route made held nets special nets, and the router checks only plain spacing against special
+wires, so it reported no violation (runs/isc_run29.rst).

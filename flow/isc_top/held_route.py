@@ -2,10 +2,17 @@
 #
 # The detailed router rips up and reroutes the routed nets near the ones it routes, and on the top
 # it then leaves violations on nets that the ECO never touched (run 27's first ECO attempt). Here
-# the database comes in a scratch session from its DEF, every net that is not to be routed becomes
-# a special net whose wires are special wires, so that the router sees them as fixed shapes, and
-# only the ECO's nets are routed. Their wires are then copied into the ECO's own database, which
-# keeps its hierarchy and everything else.
+# the database comes in a scratch session from its DEF, every net that is not to be routed keeps
+# its wires as FIXED wiring, which the router neither rips up nor moves, and only the ECO's nets
+# are routed. Their wires are then copied into the ECO's own database, which keeps its hierarchy
+# and everything else.
+#
+# The router checks FIXED wires against every rule, but checks only plain spacing against special
+# wires. Run 28 held every net as a special net, and sign-off's routing and drc checks then found
+# 226 corner, end-of-line and cut spacing violations between routed and held wires. Held nets far
+# from the routed nets' guides (HELD_NEAR) still become special nets after the global route, since
+# FIXED wiring on all 38,000 made each of the router's first two iterations take 18 min at 8
+# threads on the top (run 29, stopped there).
 #
 # A held net whose wires or vias come within HELD_CLEARANCE of a new cell on M1, V1 or M2 is
 # routed again as well: a new cell sits in a free site, but start wires may run over it.
@@ -20,6 +27,7 @@
 #   HELD_REPORTS   folder for the router's reports and the list of nets routed
 #   TECH_LEF, SC_LEF, ADDITIONAL_LEFS, FASTROUTE_TCL, NUM_CORES: from the flow
 #   HELD_ITERATIONS  detailed router's last iteration (default 64)
+#   HELD_NEAR      um from a routed net's guides within which a held net is FIXED, not special (1.0)
 import os
 import sys
 
@@ -118,6 +126,122 @@ def patches(wire):
     return found
 
 
+D = odb.dbWireDecoder
+
+
+def read_wire(wire):
+    """A wire's operations, with names for layers, terminals and vias, to write again elsewhere"""
+    ops = []
+    decoder = D()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != D.END_DECODE:
+        if opcode == D.PATH:
+            ops.append(("PATH", decoder.getLayer().getName(), decoder.getWireType()))
+        elif opcode == D.JUNCTION:
+            ops.append(("JUNCTION", decoder.getJunctionValue(), decoder.getWireType()))
+        elif opcode == D.SHORT:
+            ops.append(("SHORT", decoder.getJunctionValue(), decoder.getLayer().getName(), decoder.getWireType()))
+        elif opcode == D.VWIRE:
+            ops.append(("VWIRE", decoder.getJunctionValue(), decoder.getLayer().getName(), decoder.getWireType()))
+        elif opcode == D.POINT:
+            ops.append(("POINT", decoder.getJunctionId(), decoder.getPoint()))
+        elif opcode == D.POINT_EXT:
+            ops.append(("POINT", decoder.getJunctionId(), decoder.getPoint_ext()))
+        elif opcode == D.TECH_VIA:
+            ops.append(("TECH_VIA", decoder.getJunctionId(), decoder.getTechVia()))
+        elif opcode == D.VIA:
+            ops.append(("VIA", decoder.getJunctionId(), decoder.getVia()))
+        elif opcode == D.RECT:
+            # The decoder gives a patch's corners only through references, which Python lacks: read
+            # the four operands from the wire at the decoder's position
+            at = decoder.getJunctionId()
+            ops.append(("RECT", [wire.getData(at + k) for k in range(4)]))
+        elif opcode == D.ITERM:
+            term = decoder.getITerm()
+            ops.append(("ITERM", term.getInst().getName(), term.getMTerm().getName()))
+        elif opcode == D.BTERM:
+            ops.append(("BTERM", decoder.getBTerm().getName()))
+        elif opcode == D.RULE:
+            # A non-default rule (the clock tree's roots) belongs to the path before it
+            if not ops or ops[-1][0] not in ("PATH", "JUNCTION", "SHORT", "VWIRE"):
+                fail(f"net {wire.getNet().getName()}: a rule that follows no path")
+            rule = decoder.getRule()
+            ops[-1] = ops[-1] + ((rule.getNonDefaultRule().getName(), rule.getLayer().getName()),)
+        else:
+            fail(f"net {wire.getNet().getName()}: wire opcode {opcode} not read")
+        opcode = decoder.next()
+    return ops
+
+
+def find_via(via, to_block, to_tech):
+    if isinstance(via, odb.dbTechVia):
+        found = to_tech.findVia(via.getName())
+    else:
+        found = to_block.findVia(via.getName())
+        if found is None:
+            if not via.hasParams():
+                fail(f"block via {via.getName()} has no parameters to copy")
+            found = odb.dbVia_create(to_block, via.getName())
+            found.setViaParams(via.getViaParams())
+    if found is None:
+        fail(f"via {via.getName()} is not in the target database")
+    return found
+
+
+def find_rule(op, to_block, to_tech):
+    """The layer rule of a path read with a non-default rule, as a tuple to append, or ()"""
+    if not isinstance(op[-1], tuple):
+        return ()
+    ndr_name, layer_name = op[-1]
+    ndr = to_block.findNonDefaultRule(ndr_name) or to_tech.findNonDefaultRule(ndr_name)
+    rule = ndr.getLayerRule(to_tech.findLayer(layer_name)) if ndr else None
+    if rule is None:
+        fail(f"non-default rule {ndr_name} on {layer_name} is not in the target database")
+    return (rule,)
+
+
+def write_wire(ops, net, to_block, to_tech, wire_type):
+    """Write a wire read by read_wire on net, every path as wire_type if one is given"""
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(net))
+    junctions = {}
+    for op in ops:
+        kind = op[0]
+        if kind == "PATH":
+            encoder.newPath(to_tech.findLayer(op[1]), wire_type or op[2], *find_rule(op, to_block, to_tech))
+        elif kind == "JUNCTION":
+            encoder.newPath(junctions[op[1]], wire_type or op[2], *find_rule(op, to_block, to_tech))
+        elif kind == "SHORT":
+            encoder.newPathShort(junctions[op[1]], to_tech.findLayer(op[2]), wire_type or op[3],
+                                 *find_rule(op, to_block, to_tech))
+        elif kind == "VWIRE":
+            encoder.newPathVirtualWire(junctions[op[1]], to_tech.findLayer(op[2]), wire_type or op[3],
+                                       *find_rule(op, to_block, to_tech))
+        elif kind == "POINT":
+            junctions[op[1]] = encoder.addPoint(*op[2])
+        elif kind == "TECH_VIA":
+            junctions[op[1]] = encoder.addTechVia(find_via(op[2], to_block, to_tech))
+        elif kind == "VIA":
+            junctions[op[1]] = encoder.addVia(find_via(op[2], to_block, to_tech))
+        elif kind == "RECT":
+            encoder.addRect(*op[1])
+        elif kind == "ITERM":
+            encoder.addITerm(to_block.findInst(op[1]).findITerm(op[2]))
+        elif kind == "BTERM":
+            encoder.addBTerm(to_block.findBTerm(op[1]))
+    encoder.end()
+
+
+def shape_key(shape):
+    layers, via, box, point = shape
+    return (sorted(layers), via.getName() if via else "", box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def shape_keys(wire):
+    return sorted(shape_key(shape) for shape in wire_shapes(wire))
+
+
 held = 0
 cleared = []
 missing = []
@@ -138,22 +262,11 @@ for net in block.getNets():
         route.add(name)
         odb.dbWire_destroy(wire)
         continue
-    swire = odb.dbSWire_create(net, "ROUTED")
-    done_vias = set()
-    for layers, via, box, point in shapes:
-        if via is not None:
-            key = (id(via), point.x(), point.y())
-            if key in done_vias:
-                continue
-            done_vias.add(key)
-            odb.dbSBox_create(swire, via, point.x(), point.y(), "NONE")
-        else:
-            odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layers.pop()),
-                              box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    ops = read_wire(wire)
     odb.dbWire_destroy(wire)
-    net.setSpecial()
-    for term in net.getITerms():
-        term.setSpecial()
+    write_wire(ops, net, block, tech.getDB().getTech(), "FIXED")
+    if shape_keys(net.getWire()) != sorted(shape_key(shape) for shape in shapes):
+        fail(f"net {name}: its FIXED wire differs from its start wire")
     held += 1
 if missing:
     fail(f"{len(missing)} start nets have no wires, such as {missing[:5]}")
@@ -167,14 +280,71 @@ with open(os.path.join(reports, "held_routed_nets.txt"), "w") as stream:
 threads = env.get("NUM_CORES", "4")
 iterations = env.get("HELD_ITERATIONS", "64")
 drc = os.path.join(reports, "held_drc.rpt")
-for command in [
-    f"set_thread_count {threads}",
-    f"source {env['FASTROUTE_TCL']}",
-    f"global_route -allow_congestion -congestion_report_file {reports}/held_congestion.rpt -verbose",
-    f"detailed_route -output_drc {drc} -verbose 1 -droute_end_iter {iterations}",
-]:
+
+
+def run(command):
     print(f"HELD: {command}")
     design.evalTclString(command)
+
+
+run(f"set_thread_count {threads}")
+run(f"source {env['FASTROUTE_TCL']}")
+run(f"global_route -allow_congestion -congestion_report_file {reports}/held_congestion.rpt -verbose")
+
+# A held net with no shape within HELD_NEAR of a routed net's guides cannot meet a routed wire, so
+# it becomes a special net, whose wires the router reads as plain obstructions: the router then
+# checks only the held nets near the routed ones against every rule. With every held net FIXED,
+# each of the router's first two iterations took 18 min at 8 threads on the top (run 29).
+near = int(float(env.get("HELD_NEAR", "1.0")) * block.getDbUnitsPerMicron())
+bucket = 5 * block.getDbUnitsPerMicron()
+guides = {}
+for name in route:
+    for guide in block.findNet(name).getGuides():
+        box = guide.getBox()
+        x0, y0, x1, y1 = box.xMin() - near, box.yMin() - near, box.xMax() + near, box.yMax() + near
+        for bx in range(x0 // bucket, x1 // bucket + 1):
+            for by in range(y0 // bucket, y1 // bucket + 1):
+                guides.setdefault((bx, by), []).append((x0, y0, x1, y1))
+if not guides:
+    fail("the global router left the nets to route without guides")
+
+
+def near_guide(box):
+    for bx in range(box.xMin() // bucket, box.xMax() // bucket + 1):
+        for by in range(box.yMin() // bucket, box.yMax() // bucket + 1):
+            for x0, y0, x1, y1 in guides.get((bx, by), ()):
+                if box.xMin() <= x1 and box.xMax() >= x0 and box.yMin() <= y1 and box.yMax() >= y0:
+                    return True
+    return False
+
+
+far = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in route or net.getWire() is None:
+        continue
+    shapes = wire_shapes(net.getWire())
+    if any(near_guide(box) for layers, via, box, point in shapes):
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    done_vias = set()
+    for layers, via, box, point in shapes:
+        if via is not None:
+            key = (via.getName(), point.x(), point.y())
+            if key in done_vias:
+                continue
+            done_vias.add(key)
+            odb.dbSBox_create(swire, via, point.x(), point.y(), "NONE")
+        else:
+            odb.dbSBox_create(swire, tech.getDB().getTech().findLayer(layers.pop()),
+                              box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    odb.dbWire_destroy(net.getWire())
+    net.setSpecial()
+    for term in net.getITerms():
+        term.setSpecial()
+    far += 1
+print(f"HELD: {held - far} held nets near the routed nets' guides keep FIXED wires, {far} become special")
+
+run(f"detailed_route -output_drc {drc} -verbose 1 -droute_end_iter {iterations}")
 
 # Judge only violations on routed nets: the held nets are the start's, which sign-off passed
 import re
@@ -197,29 +367,6 @@ target_db = odb.dbDatabase.create()
 odb.read_db(target_db, env["HELD_DB"])
 target = target_db.getChip().getBlock()
 target_tech = target_db.getTech()
-D = odb.dbWireDecoder
-
-
-def target_via(via):
-    if isinstance(via, odb.dbTechVia):
-        found = target_tech.findVia(via.getName())
-    else:
-        found = target.findVia(via.getName())
-        if found is None:
-            if not via.hasParams():
-                fail(f"block via {via.getName()} has no parameters to copy")
-            found = odb.dbVia_create(target, via.getName())
-            found.setViaParams(via.getViaParams())
-    if found is None:
-        fail(f"via {via.getName()} is not in the ECO's database")
-    return found
-
-
-def shape_keys(wire):
-    return sorted((sorted(layers), via.getName() if via else "", box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                  for layers, via, box, point in wire_shapes(wire))
-
-
 copied = 0
 for name in sorted(route):
     source_net = block.findNet(name)
@@ -233,50 +380,7 @@ for name in sorted(route):
         continue
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
-    decoder = D()
-    decoder.begin(wire)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(odb.dbWire_create(net))
-    junctions = {}
-    opcode = decoder.next()
-    while opcode != D.END_DECODE:
-        if opcode == D.PATH:
-            encoder.newPath(target_tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif opcode == D.JUNCTION:
-            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
-        elif opcode == D.SHORT:
-            encoder.newPathShort(junctions[decoder.getJunctionValue()],
-                                 target_tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif opcode == D.VWIRE:
-            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()],
-                                       target_tech.findLayer(decoder.getLayer().getName()), decoder.getWireType())
-        elif opcode == D.POINT:
-            x, y = decoder.getPoint()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
-        elif opcode == D.POINT_EXT:
-            x, y, ext = decoder.getPoint_ext()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, ext)
-        elif opcode == D.TECH_VIA:
-            junctions[decoder.getJunctionId()] = encoder.addTechVia(target_via(decoder.getTechVia()))
-        elif opcode == D.VIA:
-            junctions[decoder.getJunctionId()] = encoder.addVia(target_via(decoder.getVia()))
-        elif opcode == D.RECT:
-            # The decoder gives a patch's corners only through references, which Python lacks: read
-            # the four operands from the wire at the decoder's position
-            at = decoder.getJunctionId()
-            encoder.addRect(*[wire.getData(at + k) for k in range(4)])
-        elif opcode == D.ITERM:
-            term = decoder.getITerm()
-            inst = target.findInst(term.getInst().getName())
-            encoder.addITerm(inst.findITerm(term.getMTerm().getName()))
-        elif opcode == D.BTERM:
-            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
-        elif opcode == D.RULE:
-            fail(f"net {name} has a non-default rule in its wire")
-        else:
-            fail(f"net {name}: wire opcode {opcode} not copied")
-        opcode = decoder.next()
-    encoder.end()
+    write_wire(read_wire(wire), net, target, target_tech, None)
     if shape_keys(net.getWire()) != shape_keys(wire) or net.getWire().getLength() != wire.getLength():
         fail(f"net {name}: the copied wire differs from the routed one")
     copied += 1
