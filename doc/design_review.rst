@@ -136,8 +136,8 @@ same way.
    * - E2
      - Rerouting only the touched nets has never finished on this top. Run 16 stopped with DRT-1231 after about an hour, and the trials in runs 23 and 25 stopped with DRT-1231 on ``capture_score`` SI and SE pins that had not been touched, or took 25 minutes an iteration with 607 violations. A plan that depends on it has no route step known to finish.
      - serious
-     - The ECO stage destroys the wires of the touched nets and routes them with every other wire held: in a scratch session from the placed DEF, every other signal net becomes a special net, so the router cannot rip it up, and the routed wires are copied back (``flow/isc_top/held_route.py``). Start nets whose wires pass within 0.1 um of a new cell on M1, V1 or M2 are routed again too. Run 27's route of the touched nets alone, in the router's two iterations that leave routed nets in place, left 51 violations on them and 16 shorts under new cells (runs/isc_run28.rst). A threshold-voltage round on the routed database's own extraction follows. If the held route fails, the stage falls back to the full reroute of release 1.0 with its slew, hold and threshold-voltage rounds. The rerouted nets are listed in the stage's reports.
-     - log of the ECO stage in ``make signoff`` of run 28, with the router's violation count at each pass (runs/isc_run28.rst); ``frozen`` and ``lvs`` in the top's release 1.1 sign-off run
+     - The ECO stage destroys the wires of the touched nets and routes them with every other wire held: in a scratch session from the placed DEF, every other signal net keeps its wires as FIXED wiring, which the router neither rips up nor moves but checks against every rule, and those far from the routed nets' guides become special nets; the routed wires are copied back (``flow/isc_top/held_route.py``). Run 28 made every held net special, and sign-off's ``routing`` and ``drc`` checks found 226 spacing violations between routed and held wires, which the router does not measure against special wires (runs/isc_run28.rst, runs/isc_run29.rst). Start nets whose wires pass within 0.1 um of a new cell on M1, V1 or M2 are routed again too. Run 27's route of the touched nets alone, in the router's two iterations that leave routed nets in place, left 51 violations on them and 16 shorts under new cells (runs/isc_run28.rst). A threshold-voltage round on the routed database's own extraction follows. If the held route fails, the stage falls back to the full reroute of release 1.0 with its slew, hold and threshold-voltage rounds. The rerouted nets are listed in the stage's reports.
+     - log of the ECO stage in ``make signoff`` of run 29, with the router's violation count at each pass (runs/isc_run29.rst); ``frozen``, ``routing``, ``drc`` and ``lvs`` pass in the top's recorded release 1.1 sign-off run of run 29
    * - E3
      - The edits named the new bits, write enables, read terms and compare terms, but not the response decode. Index 6 falls in the decode's default branch, so 0x018 still answers DECERR, a write enable built from the existing OKAY term never fires, and ``equiv`` against the resynthesized RTL fails at the response register.
      - minor

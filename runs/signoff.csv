@@ -20,11 +20,11 @@ isc_top,core_area_um2,260674
 isc_top,die_area_um2,266568
 isc_top,excepted_endpoints,64
 isc_top,exceptions,7
-isc_top,hold_slack_ns,0.000828
+isc_top,hold_slack_ns,0.000933
 isc_top,multicycles,11
 isc_top,period_ns,0.833334
-isc_top,power_mw,179.333
-isc_top,setup_slack_ns,0.010406
+isc_top,power_mw,179.33
+isc_top,setup_slack_ns,0.011229
 isc_top,synth_cells,24314
 isc_top,timed_endpoints,32713
-isc_top,wire_length_um,761464
+isc_top,wire_length_um,761385

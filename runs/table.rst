@@ -157,6 +157,11 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      held route of 455 nets,
      threshold-voltage round
      (make signoff of 84ae6c4)
+29   release 1.1: held nets near     GDS        +11.2     0            +0.9       0         0    n/a        37,405
+     the routed ones kept as FIXED
+     wiring, so that the router
+     checks every rule against
+     them (make signoff of f4f651c)
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 Runs 21 and 23 give their sign-off runs' figures and their cell counts from
@@ -171,7 +176,9 @@ it, whose route did not converge. Run 28 (runs/isc_run28.rst) is the ECO with th
 built by ``make signoff`` of ``84ae6c4`` on run 27's saved lane and start stages: its setup and
 hold are flat timing's (``scripts/flat_timing.sh``), its cell count from
 ``scripts/check_slvt.tcl``, and its DRC column the router's; sign-off's ``routing`` check reads
-226 spacing violations beside the rerouted nets. Runs 24, 25 and 26 are clean builds by ``make signoff``, each
+226 spacing violations beside the rerouted nets. Run 29 (runs/isc_run29.rst) is the same ECO
+with the held nets near the routed ones kept as FIXED wiring, on run 28's saved lane and start
+stages; its setup and hold are flat timing's, and sign-off's ``routing`` and ``drc`` pass. Runs 24, 25 and 26 are clean builds by ``make signoff``, each
 stage run whole (runs/isc_run24.rst, runs/isc_run25.rst, runs/isc_run26.rst); their figures are their sign-off
 runs', their cell counts from scripts/check_slvt.tcl. Run 22 had
 only the timing checks of sign-off (runs/isc_run22.rst) and has no row here. Run 20t is the trial of run 20 in a scratch folder, on lane run 15's views, with equal slices

@@ -18,10 +18,12 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # Judge the lane beside the top's stages
-# The lane's sign-off run goes first, since the top's check of its levels reads it. Each run
-# writes its figures to runs/signoff.csv (--record), which a release commits.
+# The top's sign-off run waits for the lane's, since its check of the levels reads the lane's run,
+# which empties its folder when it starts: in run 29 the top's stages were already built, the top's
+# run started beside the lane's and failed 'levels'. Each run writes its figures to
+# runs/signoff.csv (--record), which a release commits.
+step_start lane-signoff signoff run signoff/isc_lane.toml -j 6 --record
 lane_checks() {
-    step lane-signoff signoff run signoff/isc_lane.toml -j 6 --record
     step lane-floorplan env CHECK_DB=$lane_db CHECK_CONFIG=flow/isc_lane/config.mk \
         openroad -exit -no_init -no_splash scripts/check_lane_floorplan.tcl
     step lane-routed env CHECK_DB=$lane_db openroad -exit -no_init -no_splash scripts/check_routed.tcl
@@ -39,7 +41,9 @@ step_join synth-1v1
 
 # Make the ECO on the start and finish the top
 step top-build make top-final LANE_READY=1
-if [ "$failed" -eq 0 ]; then
+built_failed=$failed
+step_join lane-signoff
+if [ "$built_failed" -eq 0 ]; then
     step_start top-signoff signoff run signoff/isc_top.toml -j 8 --record
 
     # Run the own checks on what the tool does not measure
@@ -60,9 +64,9 @@ wait "$lane_job"
 cat build/signoff_all/lane_checks.out
 lane_passed=$(grep -c "^signoff: .* passed in" build/signoff_all/lane_checks.out || true)
 lane_failed=$(grep -c "^signoff: .* FAILED in" build/signoff_all/lane_checks.out || true)
-if [ $((lane_passed + lane_failed)) -ne 5 ]; then
-    echo "signoff: the lane's checks reported $((lane_passed + lane_failed)) of 5 steps"
-    lane_failed=$((5 - lane_passed))
+if [ $((lane_passed + lane_failed)) -ne 4 ]; then
+    echo "signoff: the lane's checks reported $((lane_passed + lane_failed)) of 4 steps"
+    lane_failed=$((4 - lane_passed))
 fi
 passed=$((passed + lane_passed))
 failed=$((failed + lane_failed))

@@ -9,14 +9,14 @@ AXI4-Lite on a 2:1 clock. The design targets ASAP7 at 1.2 GHz: one hardened lane
 partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 (`isc_top`), 80 SRAMs in all.
 
-![Routed top (release 1.1 build, run 28, `make top-picture`): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
+![Routed top (release 1.1 build, run 28, `make top-picture`; run 29 changed only the routes of 455 nets in the control column): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
 ## Releases
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
 | 1.0 | `cbcbbf2` | first release | SIGNOFF PASS at both levels, recorded and with the release bars (run 25) |
-| 1.1 | not released (built from `84ae6c4`, run 28) | `CLASS_ENABLE` at 0x018, made as an ECO on release 1.0's routed top | `isc_lane` SIGNOFF PASS; `isc_top` SIGNOFF FAIL on `routing` (226 spacing violations beside the rerouted nets) and `drc`; 29 other checks pass, `frozen`, `equiv` and `rtl` among them (runs/isc_run28.rst) |
+| 1.1 | not released (built from `f4f651c`, run 29) | `CLASS_ENABLE` at 0x018, made as an ECO on release 1.0's routed top | recorded runs: SIGNOFF PASS at `isc_lane` (28 passed) and `isc_top` (30 passed, `frozen`, `equiv` and `rtl` among them); release bars: `isc_lane` SIGNOFF PASS (29 passed), `isc_top` not yet run (runs/isc_run29.rst) |
 
 Release 1.0 was built by a clean `make signoff` of commit `f103fca` (the same design, flow and
 constraints as `cbcbbf2`). Its sign-off runs (runs/isc_run25.rst):
@@ -36,68 +36,66 @@ The ECO's cells on the top are in runs/isc_top_eco_cells.png.
 
 ## Targets and results
 
-Figures are release 1.0's: lane run 23 (repeated exactly by lane runs 25 and 26) and top run 25,
-commit `f103fca`, from the whole sign-off runs unless the row names another source.
+Figures are release 1.1's, from run 29 (`make signoff` of commit `f4f651c` on saved lane and
+start stages): the lane built in run 27 (equal to lane run 23) and recorded again in run 29, and
+the ECO's top. They come from the whole sign-off runs unless the row names another source.
+Release 1.0's are in runs/isc_run25.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 1.2 GHz (833.3 ps) | func: setup +16.0 ps at SS, hold +2.3 ps at FF; shift: setup +682.2 ps | lane run 23 |
-| Core clock, top | 1.2 GHz (833.3 ps) | func: setup +10.6 ps at SS, hold +0.6 ps at FF; shift: setup +753.0 ps | top run 25 |
-| Flat timing across both levels | no failing path | all eight lanes: func setup +10.6 ps at SS, hold +0.6 ps at FF; shift setup +729.9 ps | scripts/flat_timing.sh, run 25 |
-| Lane clock spread, flat | 41.7 ps | 24.2 ps between lanes, worst lane 39.1 ps from the top's registers at SS | scripts/flat_timing.sh, run 25 |
-| Lane port budgets | one set, rebudgeted once | written from flat run 21 (commit `e77463d`, doc/budget_table.rst); every instance positive, worst +14.8 ps setup, +7.9 ps hold (doc/instance_slack.rst) | run 25 |
-| Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload` |
-| Decision after the lane's result | 6 cycles | 6 far lanes, 5 near lanes (assertion) | bench `+test=lanes` |
-| Sustained cell interval | 5,920 cycles | 5,595 | bench `+test=workload` |
-| Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 35,283 routed | lane run 23 |
-| Top own cells (planned 24,000) | 30,000 | 23,934 synthesized, 37,296 routed | top run 25 |
-| Lane utilization | 54% | 56.1% routed | lane run 23 |
-| Plain channels | 12 um | 11.988 um between lanes | scripts/check_top_floorplan.tcl, run 25 |
-| SLVT share | 35% a level | lane 23.5%, top 11.57% | scripts/check_slvt.tcl, run 25 |
-| Line and branch coverage | 90% | lane 100% / 100%, top 99.76% / 99.35% | lane run 23, top run 25 |
-| Mutants caught | 26 of 30, 14 of 20 | lane 27 / 17, top 27 / 18 | lane run 23, top run 25 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.27%, top 1.38% (VDD) | lane run 23, top run 25 |
-| Power | none set | lane 20.07 mW, top 179.3 mW with its lanes | lane run 23, top run 25 |
-| Scan chains | every chain shifts | lane 2 chains, top 16 chains | scripts/sim_scan_shift.sh, run 25 |
-| Clock slew | 60 ps at TT | lane 34.0 ps, top 39.6 ps | lane run 23, top run 25 |
-| Port register skew | 41.7 ps | lane 24.3 ps, top 37.8 ps | lane run 23, top run 25 |
-| DRC, LVS (metal trace) | clean | both levels clean | lane run 23, top run 25 |
+| Core clock, lane | 1.2 GHz (833.3 ps) | func: setup +16.0 ps, hold +2.3 ps (sign-off's recorded worst); shift: setup +682.2 ps | lane, run 29 |
+| Core clock, top | 1.2 GHz (833.3 ps) | func: setup +11.2 ps at SS, hold +0.9 ps at FF; shift: setup +755.7 ps | top, run 29 |
+| Flat timing across both levels | no failing path | all eight lanes: func setup +11.2 ps at SS, hold +0.9 ps at FF; shift setup +732.6 ps | scripts/flat_timing.sh, run 29 |
+| Lane clock spread, flat | 41.7 ps | 24.2 ps between lanes, worst lane 39.1 ps from the top's registers at SS | scripts/flat_timing.sh, run 29 |
+| Lane port budgets | one set, rebudgeted once | written from flat run 21 (commit `e77463d`, doc/budget_table.rst); every instance positive, worst +14.8 ps setup, +7.9 ps hold (doc/instance_slack.rst) | run 29 |
+| Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload`, run 29 |
+| Decision after the lane's result | 6 cycles | 6 far lanes, 5 near lanes (assertion) | bench `+test=lanes`, run 29 |
+| Sustained cell interval | 5,920 cycles | 5,595 | bench `+test=workload`, run 29 |
+| Lane cells (planned 27,000) | 54,000 | 30,174 synthesized, 35,283 routed | lane, run 29 |
+| Top own cells (planned 24,000) | 30,000 | 24,314 synthesized (1.1 RTL alone), 37,405 routed | top, run 29 |
+| Lane utilization | 54% | 56.1% routed | lane run 23 (same lane) |
+| Plain channels | 12 um | 11.988 um between lanes | scripts/check_top_floorplan.tcl, run 29 |
+| SLVT share | 35% a level | lane 23.5%, top 11.76% | scripts/check_slvt.tcl, run 29 |
+| Line and branch coverage | 90% | lane 100% / 100%, top 99.84% / 99.57% | run 29 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 27 / 17, top 27 / 18 | run 29 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.27%, top 1.38% (VDD) | run 29 |
+| Power | none set | lane 20.07 mW, top 179.3 mW with its lanes | run 29 |
+| Scan chains | every chain shifts | lane 2 chains, top 16 chains (1,687 to 2,160 flops) | scripts/sim_scan_shift.sh, run 29 |
+| Clock slew | 60 ps at TT | lane 34.0 ps, top 39.6 ps | run 29 |
+| Port register skew | 41.7 ps | lane 18.4 ps, top 37.8 ps (func, SS) | run 29 |
+| DRC, LVS (metal trace) | clean | both levels clean | run 29 |
+| ECO on release 1.0's top | no start cell moved | 109 cells added, 0 removed, 90 resized, 0 moved, 443 nets rerouted (`frozen`) | top, run 29 |
 
 ## What is closed and what is open
 
 Closed: release 1.0, signed off at both levels with the release bars, every own check and flat
 timing across all eight lanes (runs/isc_run25.rst; run 26 rebuilt it exactly, runs/isc_run26.rst).
 
-Closed for release 1.1: its documents, patches and make targets; its function checks (bench 14
-of 14, coverage 99.84% of lines and 99.57% of branches, mutants 27 of 30 and 18 of 20,
-runs/bench_mutants.rst); the start rebuilt equal to run 25 (runs/isc_run27.rst); and the ECO's
-route, which converges with every other wire held (0 router violations after six iterations on
-455 nets, runs/isc_run28.rst).
+Closed for release 1.1 on run 29's build (`make signoff` of `f4f651c`, on the lane and start
+stages saved by run 27): SIGNOFF PASS at `isc_lane` and `isc_top` in the recorded runs, with
+`frozen`, `equiv` and `rtl` passing at the top; the lane's release bars (SIGNOFF PASS, 29
+passed); every own check at both levels; flat timing of the ECO's top with its eight lanes in
+both modes at SS and FF; its function checks (runs/bench_mutants.rst); the start rebuilt equal
+to run 25 (runs/isc_run27.rst). The ECO routes its 455 nets with the held nets near them kept as
+FIXED wiring, so that the router checks every rule against them (runs/isc_run29.rst); run 28's
+held route, with special wires, failed sign-off's `routing` and `drc` (runs/isc_run28.rst).
 
 Open:
 
-* Release 1.1 at `isc_top`: sign-off's `routing` check. Run 28 (`make signoff` of `84ae6c4`,
-  on run 27's saved lane and start stages) built the ECO's top, and the top's release-bar run
-  failed `routing` and `drc` and passed 29 checks (`frozen`, `equiv`, `rtl`, `slack`, `lvs`
-  results in runs/isc_run28.rst). `routing` reads 226 spacing violations (Corner_Spacing on M2
-  to M4, cut spacing on V3, end-of-line on M2) in the control column, 220 of them between a
-  rerouted net and a held start net: the held route keeps the held wires as special wires, and
-  the router keeps only minimum spacing to those. The next fix releases the held nets beside
-  routed wires and routes them too; a first trial of that did not route the released nets and
-  is not in the flow.
-* Release 1.1's recorded sign-off run and the lane's release bars on run 28's build, and the
-  release itself, wait for that fix. The lane's recorded sign-off run in run 28 passed (SIGNOFF
-  PASS, 28 passed), as did every own check at both levels and flat timing of the ECO's top with
-  the lanes (func setup +10.4 ps at SS, hold +0.8 ps at FF, shift setup +733.4 ps; lanes 24.1 ps
-  apart, worst lane 39.2 ps from the top's registers; doc/instance_slack.rst).
-* Margins are thin at release 1.0's top: hold +0.6 ps at FF on the row ingress inputs and port
-  register skew 37.8 ps against 41.7 ps (runs/isc_run25.rst).
+* The top's release-bar run on run 29's build has not finished yet.
+* Release 1.1 is not released: the issue asks for one `make signoff` of the 1.1 commit from an
+  empty `build/`, which has not been run. Run 29 built only the ECO's stage again; the lane and
+  the start came from run 27's saved stages, whose inputs had not changed. Release 1.0's clean
+  run took 6 h 45 min on another machine, and the ECO's held route now takes 31 min at 4
+  threads (15.8 GB) against 18 min in run 28.
+* Margins are thin at the top: hold +0.9 ps at FF on the row ingress inputs (`row_data[53]`)
+  and port register skew 37.8 ps against 41.7 ps (run 29; +0.6 ps and 37.8 ps in run 25).
 
 Weaknesses found and not yet fixed:
 
-* The held route's router does not apply the corner, end-of-line and cut-spacing rules to held
-  wires (above), and the flow's own checks do not look for such violations; only sign-off's
-  `routing` check does.
+* The flow's own checks do not look for spacing violations between the ECO's routed wires and
+  held ones; the held route counts only the router's own markers, and sign-off's `routing` and
+  `drc` checks are the only full check.
 * The lane's ECO reads the constraints that its flow wrote after the tree, with the reference
   register chosen then. The top's ECO writes them again first (`flow/isc_top/fresh_sdc.tcl`).
 * Six lane mutants survive with no test that kills them. Each is argued not observable at the
