@@ -9,7 +9,7 @@ AXI4-Lite on a 2:1 clock. The design targets ASAP7 at 1.2 GHz: one hardened lane
 partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 (`isc_top`), 80 SRAMs in all.
 
-![Routed top (release 1.1 build, run 28, `make top-picture`; run 29 changed only the routes of 455 nets in the control column): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
+![Routed top (release 1.1 build, run 29, `make top-picture`): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
 ## Releases
 
