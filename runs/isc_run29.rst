@@ -86,6 +86,7 @@ Run                         Verdict                                          Tim
 ``isc_lane`` recorded       SIGNOFF PASS, 28 passed                          973 s
 ``isc_lane`` release bars   SIGNOFF PASS, 29 passed                          18 min
 ``isc_top`` recorded        SIGNOFF PASS, 30 passed                          3,856 s (``drc``)
+``isc_top`` release bars    SIGNOFF PASS, 31 passed                          61 min
 ==========================  ===============================================  ===================
 
 Figures of the top's recorded run, against release 1.0's top (run 25):
@@ -117,5 +118,6 @@ timing of the ECO's top with the eight lanes: func setup +11.2 ps at SS, hold +0
 shift setup +732.6 ps; lanes 24.2 ps apart at SS, the worst (``u_lane1``) 39.1 ps from the top's
 registers. doc/instance_slack.rst was written again from that run.
 
-The top's release-bar run (``signoff run signoff/isc_top.toml -j 8 --release --out
-build/signoff_release/isc_top``) started at 19:00.
+The top's release-bar run followed alone on the same build (``signoff run
+signoff/isc_top.toml -j 8 --release --out build/signoff_release/isc_top``, 19:00 to 20:00):
+SIGNOFF PASS isc_top, 31 passed, with the same figures as the recorded run.

@@ -16,7 +16,7 @@ partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
 | 1.0 | `cbcbbf2` | first release | SIGNOFF PASS at both levels, recorded and with the release bars (run 25) |
-| 1.1 | not released (built from `f4f651c`, run 29) | `CLASS_ENABLE` at 0x018, made as an ECO on release 1.0's routed top | recorded runs: SIGNOFF PASS at `isc_lane` (28 passed) and `isc_top` (30 passed, `frozen`, `equiv` and `rtl` among them); release bars: `isc_lane` SIGNOFF PASS (29 passed), `isc_top` not yet run (runs/isc_run29.rst) |
+| 1.1 | not released (built from `f4f651c`, run 29) | `CLASS_ENABLE` at 0x018, made as an ECO on release 1.0's routed top | recorded runs: SIGNOFF PASS at `isc_lane` (28 passed) and `isc_top` (30 passed, `frozen`, `equiv` and `rtl` among them); release bars: SIGNOFF PASS at `isc_lane` (29 passed) and `isc_top` (31 passed) (runs/isc_run29.rst) |
 
 Release 1.0 was built by a clean `make signoff` of commit `f103fca` (the same design, flow and
 constraints as `cbcbbf2`). Its sign-off runs (runs/isc_run25.rst):
@@ -73,8 +73,8 @@ timing across all eight lanes (runs/isc_run25.rst; run 26 rebuilt it exactly, ru
 
 Closed for release 1.1 on run 29's build (`make signoff` of `f4f651c`, on the lane and start
 stages saved by run 27): SIGNOFF PASS at `isc_lane` and `isc_top` in the recorded runs, with
-`frozen`, `equiv` and `rtl` passing at the top; the lane's release bars (SIGNOFF PASS, 29
-passed); every own check at both levels; flat timing of the ECO's top with its eight lanes in
+`frozen`, `equiv` and `rtl` passing at the top; the release bars at both levels (SIGNOFF PASS,
+29 and 31 passed); every own check at both levels; flat timing of the ECO's top with its eight lanes in
 both modes at SS and FF; its function checks (runs/bench_mutants.rst); the start rebuilt equal
 to run 25 (runs/isc_run27.rst). The ECO routes its 455 nets with the held nets near them kept as
 FIXED wiring, so that the router checks every rule against them (runs/isc_run29.rst); run 28's
@@ -82,9 +82,8 @@ held route, with special wires, failed sign-off's `routing` and `drc` (runs/isc_
 
 Open:
 
-* The top's release-bar run on run 29's build has not finished yet.
-* Release 1.1 is not released: the issue asks for one `make signoff` of the 1.1 commit from an
-  empty `build/`, which has not been run. Run 29 built only the ECO's stage again; the lane and
+* Release 1.1 is not released: it waits for one `make signoff` of its commit from an empty
+  `build/`, which has not been run. Run 29 built only the ECO's stage again; the lane and
   the start came from run 27's saved stages, whose inputs had not changed. Release 1.0's clean
   run took 6 h 45 min on another machine, and the ECO's held route now takes 31 min at 4
   threads (15.8 GB) against 18 min in run 28.
