@@ -165,7 +165,6 @@ ci-lane: $(lane_stamps)/global_place.done
 	CHECK_DB=$(lane_results)/3_3_place_gp.odb CHECK_CONFIG=flow/isc_lane/config.mk \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_lane_floorplan.tcl
 
-include flow/release.mk
 include flow/isc_top/rules.mk
 
 # Test suite that continuous integration runs
@@ -173,10 +172,10 @@ include flow/isc_top/rules.mk
 test:
 	scripts/ci_test.sh
 
-# Sign-off of both levels from a clean checkout: the lane and release 1.0's top to GDS, the 1.1
-# ECO on that top, the sign-off tool on each level, and the own checks (scripts/signoff_all.sh).
-# The stages are saved, so a run that a session cuts short goes on from them when it is started
-# again. The release bars follow on the same build (make release).
+# Sign-off of both levels from a clean checkout: each level to GDS, the sign-off tool on each, and
+# the own checks (scripts/signoff_all.sh). The stages are saved, so a run that a session cuts short
+# goes on from them when it is started again. The release bars follow on the same build (make
+# release).
 .PHONY: signoff
 # The hand-off views are built even when a check fails, once the top is finished, and the target
 # then fails with the checks' status. A top that did not finish is not built again for them.
@@ -184,5 +183,10 @@ signoff:
 	status=0; scripts/signoff_all.sh || status=$$?; \
 	  if [ -e $(top_stamps)/final.done ]; then $(MAKE) --no-print-directory handoff LANE_READY=1 || status=1; fi; \
 	  exit $$status
+
+# Release bars on the build that make signoff left
+.PHONY: release
+release:
+	scripts/release_bars.sh
 
 include flow/handoff.mk

@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=axi",
       "+test=backpressure",
-      "+test=thresholds"
+      "+test=thresholds",
+      "+test=classes"
     ]
   },
   "spec": "doc/specification.rst",

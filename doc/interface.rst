@@ -61,7 +61,7 @@ Registers are 32 bits wide at byte addresses in the AXI space. Bits not listed
 read 0 and ignore writes. A core reset clears every core register to 0, with
 one exception: it sets ``CLASS_ENABLE`` to 0xFF, because a cleared mask would
 stop every class from sorting after each reset. ``WEIGHT_LO`` is cleared by an
-AXI reset.
+AXI reset. A core reset leaves ``WEIGHT_LO`` unchanged.
 
 =========  ==================  ====  =======================================================
 Address    Name                Type  Fields
@@ -107,7 +107,8 @@ any access answered after a core reset started           SLVERR (see Resets)
 =======================================================  =========================
 
 The rows are checked in this order: an unlisted address gives DECERR before
-any SLVERR rule applies, and a refused write gets SLVERR whatever its strobes.
+any other SLVERR rule applies, and the last row applies to every address. A
+refused write gets SLVERR whatever its strobes.
 Byte strobes apply to every other register: only the bytes whose strobe is 1
 are written. An accepted write with ``wstrb`` of 0 is answered OKAY and changes
 nothing, although an accepted ``SHIFT`` write still resends the unchanged value
@@ -121,16 +122,19 @@ Where requests meet
 =======================================================  ==============================================
 Case                                                     Outcome
 =======================================================  ==============================================
-AXI write and read of one register offered together      the write is done first and the read returns
-                                                         the new value
+AXI write and read of one register both valid when the  the write is done first and the read returns
+slave takes its next access                              the new value
 a write whose address and data arrive in different       the slave waits for both and takes them
-cycles                                                   together; one access is open at a time
+cycles                                                   together; one access is open at a time, from
+                                                         the cycle its address is taken to the cycle
+                                                         its response is taken
 weight or ``SHIFT`` write while enabled or while a       refused with SLVERR, nothing written
 lane is busy
 ``THRESH`` or ``CLASS_ENABLE`` write while a decision    the decision uses the old or the new value;
 is in the compare stage                                  the order is free
-``CROP_SEL``, ``COINC_WINDOW`` or ``TRANSIT_DELAY``      a start line samples the value in force when
-write near a start line                                  its first beat is taken; the order is free
+``CTRL.ENABLE``, ``CROP_SEL``, ``COINC_WINDOW`` or       a start line samples the value in force when
+``TRANSIT_DELAY`` write near a start line                its first beat is taken; the order is free
+                                                         when the write's address and data are taken
                                                          within the 8 cycles before it
 ``CTRL.ENABLE`` cleared while cells are open             open cells complete and get their decisions;
                                                          later ``row_sof`` lines start no cell

@@ -107,9 +107,13 @@ minimum length covers that depth, the crop and configuration pipelines, and
 two ``aclk`` edges, so that the AXI side sees the core reset
 before it ends. ``s_axi_aresetn`` is registered once at the pin on ``aclk``.
 
-A core reset clears the ingress, the dispatcher and its counters, the crop and
-configuration pipelines, the lanes (but not their weight memories), the result
-path, the decision queue and every core register. It clears each register to
+A core reset clears the ingress, the dispatcher and its counters, the crop
+pipeline, the lanes (but not their weight memories), the result path, the
+decision queue and every core register. It does not stop the configuration
+pipeline: a weight word that has left the control registers is written in
+every lane's weight memory during the reset, and a ``SHIFT`` value on the bus
+is lost in every lane, whose shift fields the reset clears. The pipeline is
+empty when the reset ends. It clears each register to
 0, except ``CLASS_ENABLE``, which it sets to 0xFF because a mask of 0 would
 stop every class from sorting after each reset. An AXI reset clears only the
 AXI protocol state and the weight holding register (``WEIGHT_LO``). Each can
@@ -120,7 +124,11 @@ low and the AXI port accepts no address or data. While the AXI reset is
 active, the AXI port accepts nothing and drives ``s_axi_bvalid`` and
 ``s_axi_rvalid`` low. An AXI access that has been accepted but not answered
 when a core reset starts is answered with SLVERR once the core reset is
-seen, and a write in it may or may not have taken effect. An AXI reset during
+seen, and a write in it may or may not have taken effect. For this rule a core
+reset starts at the first ``clk`` edge that samples ``rst_n`` low. An access
+whose response is raised after that edge gets SLVERR. A weight word written
+by an access answered OKAY is held by every lane, and one written by an access
+answered SLVERR is held by every lane or by none. An AXI reset during
 an access that the core has not yet performed cancels it, and one that the
 core has performed is not answered.
 
@@ -143,8 +151,8 @@ crop words. A beat whose ``row_time`` differs from the previous beat's is
 beat 0 of a new line. Then:
 
 * A new line that arrives while the previous one has fewer than 12 beats
-  makes the ingress emit the missing beats as zero words (``row_ready`` stays
-  low meanwhile), count one framing error, and mark every cell open on the
+  makes the ingress take the new line's first beat, then emit the missing
+  beats as zero words (``row_ready`` stays low meanwhile), count one framing error, and mark every cell open on the
   short line malformed.
 * A 13th and later beat with an unchanged ``row_time`` is discarded, counts
   one framing error per line, and marks every cell open on that line
@@ -171,7 +179,9 @@ start line it gives the cell to the first free lane at or after the
 round-robin pointer, and moves the pointer to the lane after it. A lane is
 free when its table entry is empty and ``lane_idle`` is high. The entry is
 filled at dispatch (event ID, fire time, sequence number, flags) and emptied
-when the lane's result passes the oldest-first select. A cell that finds no
+when the lane's result passes the oldest-first select. Dispatch follows the
+start line's first beat by at most 12 cycles, plus the padding of a short line
+ahead of it (see Cycle count). A cell that finds no
 free lane is dropped and counted in ``DROP_COUNT``. It gets no decision. With
 ``CTRL.ENABLE`` at 0 a ``row_sof`` line starts no cell, is not dropped and
 takes no part in the coincidence test, but it is still entered in the record
@@ -181,7 +191,7 @@ Every cell, dispatched, dropped or ignored, closes after exactly 32 of its own
 lines. Because at most one cell starts on a line, at most one cell reaches its
 32nd line on any line, and ``row_last`` is judged against that cell alone. If
 its 32nd line lacks ``row_last`` and it was dispatched, it is malformed. A
-``row_last`` on a line where no cell closes counts in ``STREAM_ERR_COUNT`` and
+``row_last`` on a line where no cell closes counts in ``STREAM_COUNT`` and
 is charged to no cell. Any number of crops can overlap.
 
 The crop bus carries all 24 words of every line. For each word, lane i's
@@ -224,7 +234,10 @@ whose highest score falls in a disabled class leaves with reason 1 and
 Because scores saturate at 32767 and the compare is strict, no threshold can
 stop a saturated score from sorting. To stop a class, you clear its bit.
 
-The flags are read from the table when the result passes the select.
+The flags are read from the table when the result passes the select. A
+cell's result does not wait for its 32nd line to end. A short or long 32nd
+line that is found after the result has passed the select is counted in
+``FRAME_COUNT`` and does not change the decision.
 Thresholds and ``CLASS_ENABLE`` are read two cycles later, in the compare
 stage. The decision queue holds 8 decisions, its head being the gate output
 register. A full queue stops the select, captured results wait beside their
@@ -357,11 +370,13 @@ W    N(W)    Cell interval, eight lanes
 ===  ======  ===========================
 
 The crop path, from the cycle that takes a beat at the row port to the cycle
-in which a lane takes its words, is at most 12 cycles. The result path is the
+in which a lane takes its words, is at most 12 cycles, plus 2 cycles for each
+beat padded ahead of it. The result path is the
 one listed above. A lane whose result passes the select is free for a start
 line whose first beat is taken 4 or more cycles later. A lane is therefore
 busy for dispatch from its start line until between N(W) + 2 and N(W) + 24
-cycles after the last beat of its 32nd line, plus any wait in the result path.
+cycles after the beat that carries its last crop word, plus any wait in the
+result path.
 
 The interval is (15,360 + N(W) + 32) / 8, where 15,360 is 32 lines at 480
 cycles and 32 cycles cover the crop pipeline and the result path. The limits

@@ -4,6 +4,7 @@
 import argparse
 import contextlib
 import copy
+import itertools
 import math
 import os
 import re
@@ -185,16 +186,31 @@ class SteepNetwork:
 
     def saturating(self, kind):
         """Layer 3 words that pin classes at the 16-bit limits: all but class 7 at the bottom
-        ("negative"), or class 0 at the bottom and the rest at the top ("positive")."""
+        ("negative"), class 0 at the bottom and the rest at the top ("positive"), or every class
+        at the bottom ("floor")."""
         w3, bias3 = self.w3.copy(), self.bias3.copy()
-        low = range(7) if kind == "negative" else range(1)
-        high = range(0) if kind == "negative" else range(1, 8)
+        low = {"negative": range(7), "positive": range(1), "floor": range(8)}[kind]
+        high = range(1, 8) if kind == "positive" else range(0)
         for o in low:
             w3[o], bias3[o] = -64, -32768
         for o in high:
             w3[o], bias3[o] = 64, 32767
         image = self.encode(w3, bias3)
         return [(address, image[address]) for address in list(range(112, 128)) + [132, 133]]
+
+    def peak(self, top):
+        """Layer 3 words that pin class top at 32767 and every other class at -32768."""
+        w3, bias3 = self.w3.copy(), self.bias3.copy()
+        for o in range(8):
+            if o == top:
+                w3[o], bias3[o] = 64, 32767
+            else:
+                w3[o], bias3[o] = -64, -32768
+        image = self.encode(w3, bias3)
+        return [(address, image[address]) for address in list(range(112, 128)) + [132, 133]]
+
+    def layer3(self):
+        return [(address, self.image[address]) for address in list(range(112, 128)) + [132, 133]]
 
 
 # One bench run
@@ -330,8 +346,8 @@ class Run:
         self.pre_time += PRE_EPOCH_STEP
         self.actions.append(m.Action("trial", self.pre_time, self.pre_time, addr=address, data=data, length=16,
                                      access=access, note=kind))
-        self.step("TRIAL", addr=address, data=data, expect=old, a=RESET_KINDS[kind],
-                  b=0 if access == "write" else 1, c=offset, arg=16)
+        self.step("TRIAL", addr=address, data=data, expect=old, mask=m.RESET_VALUE.get(address, 0),
+                  a=RESET_KINDS[kind], b=0 if access == "write" else 1, c=offset, arg=16)
 
     def epoch(self):
         self.step("EPOCH")
@@ -456,7 +472,8 @@ class Run:
     def encode_step(entry):
         # Opcode [191:184], flags [183:176], address [175:160], data [159:128], expected
         # data [127:96], mask [95:64], strobe [63:60], response [59:58], a b c [55:32],
-        # argument [31:0]; a MARK holds 16 characters in [127:0]
+        # argument [31:0]; a MARK holds 16 characters in [127:0], and a TRIAL gives the
+        # register's reset value in the mask field
         word = entry["opcode"] << 184 | entry["flags"] << 176
         if entry["opcode"] == OPCODES["MARK"]:
             return word | int.from_bytes(entry["text"].ljust(16).encode("ascii"), "big")
@@ -490,10 +507,11 @@ class Run:
             handle.write(banner + "\n".join(f"{self.encode_step(e):048x}" for e in self.steps) + "\n")
 
         # Decision: event [127:112], fire time [111:80], bin [79:77], sort [76], reason
-        # [75:74], latency checked [73], lane [71:64], start line [63:32], last line [31:0]
+        # [75:74], latency checked [73], reason 0 or 1 either accepted [72], lane [71:64],
+        # start line [63:32], last line [31:0]
         rows = []
         for d in self.decisions:
-            flags = d.bin << 5 | d.sort << 4 | d.reason << 2 | int(d.checked_latency) << 1
+            flags = d.bin << 5 | d.sort << 4 | d.reason << 2 | int(d.checked_latency) << 1 | int(d.either)
             word = d.event << 112 | d.time << 80 | flags << 72 | (d.lane & 0xFF) << 64
             word |= d.start_line << 32 | d.last_line
             rows.append(f"{word:032x}")
@@ -522,9 +540,10 @@ class Run:
         for d in self.decisions:
             reasons[d.reason] += 1
         bins = sorted({d.bin for d in self.decisions})
+        either = sum(d.either for d in self.decisions)
         counters = ", ".join(f"{m.REGISTER_NAMES[a]} {v}" for a, v in self.model.counters.items())
         return (f"{len(self.lines)} lines, {len(self.steps)} script steps, {len(self.decisions)} decisions, "
-                f"reasons {reasons}, bins {bins}, {counters}")
+                f"reasons {reasons}, {either} of either reason, bins {bins}, {counters}")
 
 
 def result_time(run, index):
@@ -880,7 +899,7 @@ def build_axi(width):
 
     # Decode errors, refused writes and ignored address bits
     run.mark("responses")
-    for address in (0x018, 0x01C, 0x050, 0x0FC, 0x10C, 0x200, 0x1000, 0x8010, 0xFFFC):
+    for address in (0x080, 0x01C, 0x050, 0x0FC, 0x10C, 0x200, 0x1000, 0x8010, 0xFFFC):
         run.write(address, int(rng.integers(1 << 32)))
         run.read(address)
     run.write(0x0013, 0x00C0FFEE)
@@ -950,6 +969,9 @@ def build_axi(width):
 # Thresholds at the score
 
 
+THRESHOLDS_SHIFT3 = 3
+
+
 def build_thresholds(width):
     """Every decision is judged against a threshold equal to its score, or one above it."""
     network = SteepNetwork(41)
@@ -972,13 +994,17 @@ def thresholds_run(width, network):
     run.epoch()
 
     # Place one threshold write before each compare stage, since the timing does not depend on
-    # pixels. The last two waves load layer 3 words that saturate the scores
+    # pixels. Waves 3 to 5 load layer 3 words that saturate the scores. Wave 5 pins every score
+    # at -32768, where the tie goes to class 0. Waves 6 and 7 restore the network's own layer 3
+    # with SHIFT3 at 3, and each lane meets a threshold at its score in one of them and one above
+    # it in the other.
     writes = []
-    for wave, kind in enumerate([None, None, None, "negative", "positive"]):
+    kinds = [None, None, None, "negative", "positive", "floor", "shifted", "shifted"]
+    for wave, kind in enumerate(kinds):
         run.mark(f"wave {wave}")
-        if kind is not None:
-            words = network.saturating(kind)
-            with run.gap(2 * len(words) + 4):
+        if kind is not None and kind != kinds[wave - 1]:
+            words = network.layer3() if kind == "shifted" else network.saturating(kind)
+            with run.gap(2 * len(words) + 4 + int(kind == "shifted")):
                 run.write(m.CTRL, 0)
                 following = None
                 for address, word in words:
@@ -987,6 +1013,8 @@ def thresholds_run(width, network):
                     run.write(m.WEIGHT_LO, word & m.MASK32)
                     run.write(m.WEIGHT_HI, word >> 32)
                     following = address + 1
+                if kind == "shifted":
+                    run.write(m.SHIFT, network.shift | THRESHOLDS_SHIFT3 << 16)
                 run.write(m.CTRL, 1)
         if wave:
             with run.gap(1):
@@ -1030,6 +1058,15 @@ def thresholds_run(width, network):
     if reasons != intended:
         raise RuntimeError(f"thresholds: reasons {reasons}, intended {intended}")
     print(f"  thresholds: classes judged {sorted({decision.bin for decision in decisions})}")
+
+    # Check the floor wave's tie, and that each lane sees both sides of a threshold with SHIFT3 at 3
+    floor = decisions[kinds.index("floor") * m.LANES:(kinds.index("floor") + 1) * m.LANES]
+    if [(d.lane, d.bin, d.scores) for d in floor] != [(lane, 0, [-32768] * 8) for lane in range(m.LANES)]:
+        raise RuntimeError("thresholds: the floor wave does not give every lane a tie at -32768")
+    shifted = decisions[kinds.index("shifted") * m.LANES:]
+    if sorted((d.lane, d.reason) for d in shifted) != [(lane, reason) for lane in range(m.LANES) for reason in (0, 1)]:
+        raise RuntimeError("thresholds: a lane misses one side of its threshold in the shifted waves")
+    print(f"  thresholds: shifted scores by lane {[(d.lane, d.scores[d.bin], d.reason) for d in shifted]}")
     return run
 
 
@@ -1100,6 +1137,240 @@ def build_backpressure(width):
     return run
 
 
+# Class sort enable
+
+
+CLASS_SATURATED = 6
+SWEEP_BUDGET = 24
+
+
+def build_classes(width):
+    """Every threshold at -32768, so that the class mask alone decides whether a cell sorts."""
+    network = SteepNetwork(81)
+    network.thresholds = [0x8000] * 8
+
+    # Balance the classes on the crops of the cells that use the network's own layer 3
+    print("  classes: trial build for the crops")
+    run = classes_run(width, network)
+    crops = [run.model.crop(cell) for number, cell in enumerate(c for c in run.model.cells if c.kind == "dispatched")
+             if number not in run.saturated_cells]
+    wins = network.balance(crops)
+    print(f"  classes: wins per class {[int(count) for count in wins]}")
+    return classes_run(width, network)
+
+
+def send_layer3(run, words):
+    with run.gap(2 * len(words) + 4):
+        run.write(m.CTRL, 0)
+        following = None
+        for address, word in words:
+            if address != following:
+                run.write(m.WEIGHT_ADDR, address)
+            run.write(m.WEIGHT_LO, word & m.MASK32)
+            run.write(m.WEIGHT_HI, word >> 32)
+            following = address + 1
+        run.write(m.CTRL, 1)
+
+
+def mask_wave(run, writes, offsets=None):
+    """Eight cells five lines apart and a CLASS_ENABLE write for each, whose value is set later.
+
+    Without offsets each write ends well before its cell's compare stage. With them, the write
+    starts at the given cycle from the earliest select of its cell.
+    """
+    starts = []
+    for cell in range(m.LANES):
+        starts.append(run.line(sof=True))
+        for index in range(4):
+            run.line()
+    run.lines_until_closed()
+    last_group = run.cursor
+    probe = copy.deepcopy(run)
+    probe.final_checks()
+    decisions = probe.solve()
+    first = len(writes)
+    for number in range(first, len(decisions)):
+        decision = decisions[number]
+        if offsets is None:
+            time, budget = decision.select_lo - 96, 48
+        else:
+            time, budget = decision.select_lo + offsets[number - first], SWEEP_BUDGET
+        if time < last_group or (number and time <= decisions[number - 1].take_hi + 8):
+            raise RuntimeError(f"classes: no room for the mask write of decision {number}")
+        if number + 1 < len(decisions) and time + budget + 8 >= decisions[number + 1].select_lo - 8:
+            raise RuntimeError(f"classes: the mask write of decision {number} reaches the next one")
+        with run.group(time, budget):
+            run.write(m.CLASS_ENABLE, 0xFF)
+        writes.append((run.steps[-2], run.actions[-1], "toggle" if offsets else None))
+        last_group = time + budget
+    run.cursor = max(run.cursor, result_time(run, starts[-1]) + 64)
+
+
+def plain_wave(run):
+    starts = []
+    for cell in range(m.LANES):
+        starts.append(run.line(sof=True))
+        for index in range(4):
+            run.line()
+    run.lines_until_closed()
+    run.cursor = max(run.cursor, result_time(run, starts[-1]) + 64)
+
+
+def classes_run(width, network):
+    run = Run("classes", width, 81)
+    run.network = network
+    rng = np.random.default_rng(82)
+    run.mark("reset values")
+    run.read_all()
+
+    # Patterns, upper bits and strobes
+    run.mark("mask register")
+    for value in (0x00, 0xFFFFFFFF, 0x55, 0xAA, 0xFFFFFF00, 0x81):
+        run.write(m.CLASS_ENABLE, value)
+        run.read(m.CLASS_ENABLE)
+    for strobe in (0x0, 0xE, 0x1, 0x0, 0xF, 0x6, 0x9):
+        run.write(m.CLASS_ENABLE, int(rng.integers(1 << 32)), strb=strobe)
+        run.read(m.CLASS_ENABLE)
+    run.write_read(m.CLASS_ENABLE, 0x5A)
+    run.write_read(m.CLASS_ENABLE, 0xC3, b_delay=3)
+
+    # Write every address one bit away from 0x018 with the inverted mask in each byte, then read
+    # the mask twice around a read of that address. The core keeps a write's data and strobes
+    # through the next read, so the second read of the mask shows a read that writes.
+    run.mark("near addresses")
+    for bit in range(2, 16):
+        address = m.CLASS_ENABLE ^ (1 << bit)
+        run.write(address, 0x3C3C3C3C)
+        run.read(m.CLASS_ENABLE)
+        run.read(address)
+        run.read(m.CLASS_ENABLE)
+
+    # Reset in each cycle of a write or a read of the mask, then set it to a known value
+    old = 0xC3
+    for kind in ("core", "axi", "both"):
+        run.mark(f"{kind} in access")
+        for offset in range(14):
+            for access in ("write", "read"):
+                run.trial(kind, access, m.CLASS_ENABLE, int(rng.integers(256)), old, offset)
+                old = int(rng.integers(256))
+                run.write(m.CLASS_ENABLE, old)
+                run.read(m.CLASS_ENABLE)
+
+    # Network, every threshold at the bottom
+    run.load_weights()
+    run.configure(window=0, crop_sel=0)
+    run.write(m.CLASS_ENABLE, 0xFF)
+    run.epoch()
+
+    # Mask written well before each compare stage
+    writes = []
+    run.saturated_cells = []
+    for wave in range(2):
+        run.mark(f"mask wave {wave}")
+        with run.gap(1):
+            run.write(m.CROP_SEL, wave + 1)
+        mask_wave(run, writes)
+
+    # A saturated score at THRESH 32767
+    run.mark("saturated")
+    send_layer3(run, network.peak(CLASS_SATURATED))
+    with run.gap(2):
+        run.write(m.THRESH + 4 * CLASS_SATURATED, 0x7FFF)
+        run.write(m.CROP_SEL, 0)
+    first = len(writes)
+    mask_wave(run, writes)
+    run.saturated_cells = list(range(first, len(writes)))
+    send_layer3(run, network.layer3())
+    with run.gap(1):
+        run.write(m.THRESH + 4 * CLASS_SATURATED, 0x8000)
+
+    # Sweep each write across its cell's compare stage, one AXI cycle a step. The compare stage
+    # reads in [select_lo, select_lo + 24], and the write takes effect up to SWEEP_BUDGET cycles
+    # after its start.
+    offsets = list(range(-SWEEP_BUDGET - 12, 44, 2))
+    for wave in range(0, len(offsets), m.LANES):
+        run.mark(f"sweep {wave // m.LANES}")
+        with run.gap(1):
+            run.write(m.CROP_SEL, wave // m.LANES % 3)
+        mask_wave(run, writes, offsets[wave:wave + m.LANES])
+
+    # Mask kept through an AXI reset, set by a core reset
+    run.mark("AXI reset")
+    with run.gap(4):
+        run.write(m.CLASS_ENABLE, 0x3C)
+        run.reset("axi")
+        run.read(m.CLASS_ENABLE)
+        run.read(m.WEIGHT_LO)
+    run.mark("core reset")
+    with run.gap(4):
+        run.write(m.CLASS_ENABLE, 0x00)
+        run.read(m.CLASS_ENABLE)
+    with run.gap(len(m.MAPPED) + 4):
+        run.reset("core")
+        run.read_all()
+    run.line()
+    with run.gap(CONFIGURE_STEPS):
+        run.configure(window=0, crop_sel=1)
+    plain_wave(run)
+
+    run.mark("both resets")
+    with run.gap(4):
+        run.write(m.CLASS_ENABLE, 0x00)
+        run.read(m.CLASS_ENABLE)
+    with run.gap(len(m.MAPPED) + 4):
+        run.reset("both")
+        run.read_all()
+    run.line()
+    with run.gap(CONFIGURE_STEPS):
+        run.configure(window=0, crop_sel=2)
+    plain_wave(run)
+    run.final_checks()
+
+    # Fill in each write from the class of its decision
+    decisions = copy.deepcopy(run).solve()
+    mask = 0xFF
+    counts = [[0, 0] for c in range(8)]
+    off_kinds = itertools.cycle(["off", "zero", "random off"])
+    on_kinds = itertools.cycle(["alone", "full", "random on"])
+    intended = []
+    for number, (entry, action, kind) in enumerate(writes):
+        bit = 1 << decisions[number].bin
+        strobe = 0xF
+        if kind == "toggle":
+            value = mask ^ bit
+        elif number % 8 == 3:
+            value, strobe = ~mask & m.MASK32, 0x0
+        elif number % 8 == 6:
+            value, strobe = ~mask & m.MASK32, 0xE
+        else:
+            clear = counts[decisions[number].bin][0] <= counts[decisions[number].bin][1]
+            kind = next(off_kinds) if clear else next(on_kinds)
+            value = {"off": 0xFF ^ bit, "zero": 0, "alone": bit, "full": m.MASK32}.get(kind)
+            if value is None:
+                value = int(rng.integers(1 << 32)) | bit
+                value &= ~(1 << ((decisions[number].bin + 3) % 8))
+                if kind == "random off":
+                    value &= ~bit
+        entry["data"] = action.data = value & m.MASK32
+        entry["strb"] = action.strb = strobe
+        if strobe & 1:
+            mask = value & 0xFF
+        counts[decisions[number].bin][int(bool(mask & bit))] += 1
+        intended.append(None if kind == "toggle" else int(not mask & bit))
+
+    # Check each decision against the intended side, and that the sweep saw both values
+    decisions = run.solve()
+    for number, want in enumerate(intended):
+        if want is not None and (decisions[number].reason != want or decisions[number].either):
+            raise RuntimeError(f"classes: decision {number} has reason {decisions[number].reason}, intended {want}")
+    either = [number for number, write in enumerate(writes) if write[2] == "toggle" and decisions[number].either]
+    if not either or any(d.reason for d in decisions[len(writes):]):
+        raise RuntimeError("classes: no sweep write near a compare stage, or a cell after a reset did not sort")
+    print(f"  classes: cells disabled and enabled per class {counts}")
+    print(f"  classes: {len(either)} sweep decisions may see either value")
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "lanes": build_lanes,
@@ -1110,6 +1381,7 @@ BUILDERS = {
     "axi": build_axi,
     "backpressure": build_backpressure,
     "thresholds": build_thresholds,
+    "classes": build_classes,
 }
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Withernsea-ISC reference model
 
+import itertools
 import math
 import sys
 from dataclasses import dataclass, field
@@ -213,13 +214,13 @@ def line_pixels(beats):
     return pixels
 
 
-def decide(scores, thresholds, malformed, coincident):
+def decide(scores, thresholds, enables, malformed, coincident):
     best = max(range(8), key=lambda o: (scores[o], -o))
     if malformed:
         reason = 3
     elif coincident:
         reason = 2
-    elif scores[best] < signed(thresholds[best], 16):
+    elif scores[best] < signed(thresholds[best], 16) or not enables >> best & 1:
         reason = 1
     else:
         reason = 0
@@ -229,27 +230,32 @@ def decide(scores, thresholds, malformed, coincident):
 # Register map
 
 CTRL, STATUS, CROP_SEL, COINC_WINDOW, TRANSIT_DELAY, SHIFT = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
+CLASS_ENABLE = 0x018
 THRESH = 0x020
 DROP_COUNT, FRAME_COUNT, STREAM_COUNT, CELL_COUNT = 0x040, 0x044, 0x048, 0x04C
 WEIGHT_ADDR, WEIGHT_LO, WEIGHT_HI = 0x100, 0x104, 0x108
 
 FIELD_MASK = {
     CTRL: 0x1, CROP_SEL: 0x3, COINC_WINDOW: 0x3FFF, TRANSIT_DELAY: MASK32,
-    SHIFT: 0x1F1F1F, WEIGHT_ADDR: 0x1FF, WEIGHT_LO: MASK32,
+    SHIFT: 0x1F1F1F, CLASS_ENABLE: 0xFF, WEIGHT_ADDR: 0x1FF, WEIGHT_LO: MASK32,
 }
 for _c in range(8):
     FIELD_MASK[THRESH + 4 * _c] = 0xFFFF
 READ_ONLY = (STATUS, DROP_COUNT, FRAME_COUNT, STREAM_COUNT, CELL_COUNT)
 COUNTERS = (DROP_COUNT, FRAME_COUNT, STREAM_COUNT, CELL_COUNT)
 MAPPED = set(FIELD_MASK) | set(READ_ONLY) | {WEIGHT_HI}
-CORE_REGISTERS = [CTRL, CROP_SEL, COINC_WINDOW, TRANSIT_DELAY, SHIFT, WEIGHT_ADDR] + \
+CORE_REGISTERS = [CTRL, CROP_SEL, COINC_WINDOW, TRANSIT_DELAY, SHIFT, CLASS_ENABLE, WEIGHT_ADDR] + \
     [THRESH + 4 * c for c in range(8)] + list(COUNTERS)
+
+# Every register resets to 0 but the class mask, so that every class sorts after a core reset
+RESET_VALUE = {address: 0 for address in FIELD_MASK}
+RESET_VALUE[CLASS_ENABLE] = 0xFF
 
 OKAY, SLVERR, DECERR = 0, 2, 3
 
 REGISTER_NAMES = {
     CTRL: "CTRL", STATUS: "STATUS", CROP_SEL: "CROP_SEL", COINC_WINDOW: "COINC_WINDOW",
-    TRANSIT_DELAY: "TRANSIT_DELAY", SHIFT: "SHIFT", DROP_COUNT: "DROP_COUNT",
+    TRANSIT_DELAY: "TRANSIT_DELAY", SHIFT: "SHIFT", CLASS_ENABLE: "CLASS_ENABLE", DROP_COUNT: "DROP_COUNT",
     FRAME_COUNT: "FRAME_COUNT", STREAM_COUNT: "STREAM_COUNT", CELL_COUNT: "CELL_COUNT",
     WEIGHT_ADDR: "WEIGHT_ADDR", WEIGHT_LO: "WEIGHT_LO", WEIGHT_HI: "WEIGHT_HI",
 }
@@ -321,6 +327,7 @@ class Decision:
     take_hi: int = 0
     checked_latency: bool = True
     lost: bool = False
+    either: bool = False
 
 
 class Ambiguous(Exception):
@@ -375,6 +382,16 @@ class History:
                 raise Ambiguous(f"value changes within [{change_lo}, {change_hi}], used in [{lo}, {hi}]")
         return value
 
+    def candidates(self, lo, hi, margin=8):
+        """The value settled before [lo, hi], then the value of every change near it."""
+        values = [None]
+        for change_lo, change_hi, change_value, ordered in self.changes:
+            if change_hi < lo - margin:
+                values[0] = change_value
+            elif change_lo <= hi + margin:
+                values.append(change_value)
+        return values
+
 
 class TopModel:
     """Behaviour of isc_top for one bench run."""
@@ -384,10 +401,10 @@ class TopModel:
         self.lane_time = lane_cycles(width)
         self.image = {}
         self.lane_shift = 0
-        self.regs = {address: 0 for address in FIELD_MASK}
+        self.regs = dict(RESET_VALUE)
         self.unknown = set()
         self.counters = {address: 0 for address in COUNTERS}
-        self.history = {address: History(0) for address in list(FIELD_MASK) + list(COUNTERS)}
+        self.history = {address: History(RESET_VALUE.get(address, 0)) for address in list(FIELD_MASK) + list(COUNTERS)}
         self.idle_history = [History(1) for _ in range(LANES)]
         self.table_history = [History(0) for _ in range(LANES)]
         self.decisions = []
@@ -498,7 +515,7 @@ class TopModel:
         end_lo, end_hi = lo + length + 2, hi + length + 8
         for address in FIELD_MASK:
             if address != WEIGHT_LO:
-                self.set_register(address, 0, lo, end_hi)
+                self.set_register(address, RESET_VALUE[address], lo, end_hi)
         for address in COUNTERS:
             self.counters[address] = 0
             self.history[address].set(lo, end_hi, 0, ordered)
@@ -798,16 +815,30 @@ class TopModel:
         self.table_history[cell.lane].set(select_lo, select_hi + 2, 0)
 
     def retire(self, when):
-        """Read the flags and thresholds of every result that has passed the select."""
+        """Read the flags, thresholds and class mask of every result that has passed the compare stage.
+
+        The compare stage reads in [select_lo, select_hi + 2]. A threshold or mask write near it
+        may be seen or not, so the decision then accepts the reason of each value that it can read.
+        """
         keep = []
         for cell in self.pending:
             decision = cell.decision
-            if decision.select_hi < when:
-                thresholds = [self.history[THRESH + 4 * c].at(decision.select_lo, decision.take_hi)
-                              for c in range(8)]
-                decision.bin, decision.reason = decide(decision.scores, thresholds,
+            window = (decision.select_lo, decision.select_hi + 2)
+            if window[1] + 8 < when:
+                choices = [self.history[THRESH + 4 * c].candidates(*window) for c in range(8)]
+                choices.append(self.history[CLASS_ENABLE].candidates(*window))
+                reasons = set()
+                for values in itertools.product(*choices):
+                    reasons.add(decide(decision.scores, values[:8], values[8], cell.malformed,
+                                       cell.coincident)[1])
+                settled = [values[0] for values in choices]
+                decision.bin, decision.reason = decide(decision.scores, settled[:8], settled[8],
                                                        cell.malformed, cell.coincident)
                 decision.sort = int(decision.reason == 0)
+                if len(reasons) > 1:
+                    if reasons != {0, 1}:
+                        raise Ambiguous(f"decision for event {decision.event:#x} may give reasons {sorted(reasons)}")
+                    decision.either = True
             else:
                 keep.append(cell)
         self.pending = keep

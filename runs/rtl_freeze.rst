@@ -87,4 +87,33 @@ changes, and the lane is not touched.
 The top's release 1.1 sign-off run judges the ECO with ``equiv`` (the ECO's netlist against the
 netlist synthesized from the patched RTL), ``rtl`` (the same netlist against the patched RTL)
 and ``frozen`` (everything that its table names unchanged since release 1.0's database). The
-bench, coverage and mutants run on the patched RTL. None of these has run yet.
+bench, coverage and mutants run on the patched RTL. All three passed in run 29
+(runs/isc_run29.rst).
+
+Configuration broadcast under a core reset
+------------------------------------------
+
+A weight word answered OKAY could be lost in some lanes when a core reset followed it. The word
+leaves ``control_regs`` one edge after the write is performed, the edge after which the AXI side
+answers it, and then passes the spine's configuration stages (columns 0 and 1, then 2, then 3),
+the lane's capture register and its bank write register. Each valid stage was cleared by its
+branch of the reset tree, the spine's from the second edge after the first low sample of
+``rst_n`` and the lanes' from the third, so a word still in a far column or in a lane was dropped
+while the near lanes had written it. With the reset's first low sample three cycles after the
+write was taken, lanes 3 and 7 kept the old word, and with it two cycles after, lanes 2, 3, 6 and
+7, both times after an OKAY.
+
+The valid stages of the configuration bus (``crop_broadcast``, ``lane_config``) now have no
+reset, and a lane's bank write register (``weight_fetch``) takes a weight write ahead of the
+reset. A word that has left the source therefore reaches the weight memory of every lane, during
+the reset if need be, and the minimum reset of 16 cycles ends with the bus empty. A ``SHIFT``
+value in flight reaches the lanes inside their reset and is lost in every lane, as the reset
+clears their shift fields. This changes the lane's RTL and the top's, so both levels are laid
+out again, and the release 1.1 RTL, model and testbench, so far patches in
+``eco/release-1.1/``, are now the tree's own. The ECO's scripts and patches stay in
+``eco/release-1.1/``, outside the build. They run at commit ``c94eceb``.
+
+The same layout run takes a constraint fix. The hold multicycle on ``scan_out`` in the top's
+``func`` constraints had no ``-end``, so it counted periods of the launching clock. The chain
+that ends on ``s_axi_aclk`` flops launches its ``scan_out`` on ``aclk``, and its hold check moved
+back 5 x 1,666.668 ps instead of 5 x 833.334 ps.

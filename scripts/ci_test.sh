@@ -7,14 +7,11 @@ step_label=ci
 step_logs=build/ci
 source scripts/steps.sh
 
-# 1.1 sources: the frozen RTL and testbench with the release's patches, in build/release-1.1
-step eco-source make eco-source
-
 # sign-off function checks of both levels, beside the flow
 function_checks() {
     step lane-function signoff run signoff/isc_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/lane_function
     step top-function signoff run signoff/isc_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/top_function
-    step fourstate env FOURSTATE_RTL=build/release-1.1/src/rtl scripts/sim_fourstate.sh
+    step fourstate scripts/sim_fourstate.sh
 }
 function_checks > build/ci/function.out 2>&1 &
 function_job=$!
@@ -24,7 +21,7 @@ step lane-global-place make ci-lane
 step lane-early signoff run signoff/isc_lane.toml --early build/isc_lane/results/asap7/isc_lane/base/3_3_place_gp.odb --out build/ci/lane_early
 step lane-place make lane-place lane-check lane-abstract LANE_VIEWS=placed
 
-# release 1.0's top, the start of 1.1, through global placement with its checks and early sign-off
+# top through global placement with its checks and early sign-off
 step top-global-place make ci-top LANE_VIEWS=placed
 
 # collect the function checks

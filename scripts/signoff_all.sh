@@ -10,7 +10,7 @@ source scripts/steps.sh
 lane_db=build/isc_lane/results/asap7/isc_lane/base/6_final.odb
 top_db=build/isc_top/results/asap7/isc_top/base/6_final.odb
 
-# Build the lane, which serves both releases
+# Build the lane
 step lane-build make lane-final lane-abstract
 if [ "$failed" -ne 0 ]; then
     echo "signoff: the lane did not build, so nothing else runs"
@@ -33,13 +33,7 @@ lane_checks() {
 lane_checks > build/signoff_all/lane_checks.out 2>&1 &
 lane_job=$!
 
-# Rebuild release 1.0's top from its commit, and synthesize the 1.1 RTL beside it
-step_start synth-1v1 make top-synth LANE_READY=1
-step start make start LANE_READY=1
-step start-check scripts/check_start.sh
-step_join synth-1v1
-
-# Make the ECO on the start and finish the top
+# Build the top
 step top-build make top-final LANE_READY=1
 built_failed=$failed
 step_join lane-signoff
@@ -52,7 +46,7 @@ if [ "$built_failed" -eq 0 ]; then
     step top-routed env CHECK_DB=$top_db openroad -exit -no_init -no_splash scripts/check_routed.tcl
     step top-slvt env CHECK_DB=$top_db openroad -exit -no_init -no_splash scripts/check_slvt.tcl
     step top-scan-shift scripts/sim_scan_shift.sh top
-    step fourstate env FOURSTATE_RTL=build/release-1.1/src/rtl scripts/sim_fourstate.sh
+    step fourstate scripts/sim_fourstate.sh
     step flat-timing scripts/flat_timing.sh
     step_join top-signoff
 else

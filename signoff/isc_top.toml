@@ -1,24 +1,17 @@
 # Top sign-off configuration
 include = "signoff/isc_top.limits.toml"
-design = "eco/release-1.1/isc_top.json"
+design = "designs/isc_top.json"
 patience = 6
 related_clocks = [["clk", "aclk"]]
 
 [vars]
 out = "build/isc_top/results/asap7/isc_top/base"
-start = "build/release-1.0/build/isc_top/results/asap7/isc_top/base"
 lane = "build/isc_lane/abstract"
 
-# synth is the 1.1 RTL synthesized alone, against which equiv proves the ECO's netlist
 [files]
 synth = "$out/1_2_yosys.v"
 odb = "$out/6_final.odb"
 gds = "$out/6_final.gds"
-
-[frozen]
-start = "$start/6_final.odb"
-keep = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 is an ECO on release 1.0's final top, rebuilt from commit cbcbbf2: new cells go in free sites and no start cell moves"
 
 [[macro]]
 name = "fakeram_256x64"

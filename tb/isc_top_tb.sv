@@ -285,6 +285,9 @@ module isc_top_tb;
     logic [55:0] seen;
     longint latency;
     bit in_reset;
+    bit expected_match;
+    bit other_match;
+    logic [1:0] other_reason;
     if (checking) begin
       seen = {gate_event, gate_time, gate_bin, gate_sort, gate_reason};
       in_reset = cycle >= core_reset_edge && cycle <= core_reset_edge + core_reset_length + 4;
@@ -303,11 +306,23 @@ module isc_top_tb;
         end else begin
           entry = expected[decisions_checked];
           latency = cycle - line_last[entry[31:0]];
-          if (gate_event !== entry[127:112] || gate_time !== entry[111:80] || gate_bin !== entry[79:77] ||
-              gate_sort !== entry[76] || gate_reason !== entry[75:74]) begin
-            fail($sformatf("decision %0d: event %h time %h bin %0d sort %0d reason %0d, expected event %h time %h bin %0d sort %0d reason %0d",
+
+          // Accept the other of reasons 0 and 1 where a register write may meet the compare stage
+          other_reason = entry[75:74] ^ 2'd1;
+          expected_match = gate_event === entry[127:112] && gate_time === entry[111:80] &&
+                           gate_bin === entry[79:77] && gate_sort === entry[76] && gate_reason === entry[75:74];
+          other_match = entry[72] && entry[75] == 1'b0 && gate_event === entry[127:112] &&
+                        gate_time === entry[111:80] && gate_bin === entry[79:77] &&
+                        gate_sort === (other_reason == 2'd0) && gate_reason === other_reason;
+          if (!expected_match && !other_match) begin
+            fail($sformatf("decision %0d: event %h time %h bin %0d sort %0d reason %0d, expected event %h time %h bin %0d sort %0d reason %0d%s",
                            decisions_checked, gate_event, gate_time, gate_bin, gate_sort, gate_reason,
-                           entry[127:112], entry[111:80], entry[79:77], entry[76], entry[75:74]));
+                           entry[127:112], entry[111:80], entry[79:77], entry[76], entry[75:74],
+                           entry[72] ? $sformatf(" or %0d", other_reason) : ""));
+          end else if (entry[72]) begin
+            $display("%s decision %0d: event %h bin %0d reason %0d sort %0d, lane %0d, %0d cycles after its last line, %s value",
+                     stamp(), decisions_checked, gate_event, gate_bin, gate_reason, gate_sort, entry[71:64], latency,
+                     expected_match ? "old" : "new");
           end else begin
             $display("%s decision %0d: event %h bin %0d reason %0d sort %0d, lane %0d, %0d cycles after its last line",
                      stamp(), decisions_checked, gate_event, gate_bin, gate_reason, gate_sort, entry[71:64], latency);
@@ -833,6 +848,7 @@ module isc_top_tb;
     logic [15:0] address;
     logic [31:0] value;
     logic [31:0] old;
+    logic [31:0] reset_value;
     logic [1:0] response;
     logic [31:0] data;
     bit done;
@@ -851,6 +867,7 @@ module isc_top_tb;
     address = step[175:160];
     value = step[159:128];
     old = step[127:96];
+    reset_value = step[95:64];
     name = $sformatf("%s reset %0d cycles into a %s of %h", kind == 1 ? "core" : kind == 2 ? "AXI" : "both",
                      offset, is_read ? "read" : "write", address);
 
@@ -884,8 +901,8 @@ module isc_top_tb;
         fail($sformatf("%s: answered %0d after the reset, expected SLVERR", name, response));
       end else if (response !== OKAY && response !== SLVERR) begin
         fail($sformatf("%s: response %0d", name, response));
-      end else if (is_read && response === OKAY && data !== old && data !== 32'd0) begin
-        fail($sformatf("%s: read %h, expected %h or 0", name, data, old));
+      end else if (is_read && response === OKAY && data !== old && data !== reset_value) begin
+        fail($sformatf("%s: read %h, expected %h or %h", name, data, old, reset_value));
       end
     end else if (done) begin
       if (response !== OKAY || (is_read && data !== old)) begin
@@ -894,7 +911,7 @@ module isc_top_tb;
     end
 
     // Values the register may hold now
-    allowed[0] = kind == 2 ? old : 32'd0;
+    allowed[0] = kind == 2 ? old : reset_value;
     allowed[1] = allowed[0];
     if (!is_read) begin
       if (address == WEIGHT_LO) begin
@@ -909,7 +926,7 @@ module isc_top_tb;
           allowed[0] = value;
         end
         if (done && response === OKAY && answered < core_reset_edge + 3) begin
-          allowed[1] = 32'd0;
+          allowed[1] = reset_value;
         end
       end else if (kind == 2) begin
         allowed[1] = value;

@@ -70,8 +70,10 @@ set_output_delay -min 0 {*}$core_edge [get_ports {scan_out[*]}]
 # The SDFH views still check SI against the clock, and a chain's first and last flop can lie
 # across the die from its scan port, so the port paths get the six cycles of a shift period
 # here and are timed at their own period in the shift mode. The cycles are those of clk, the
-# clock of the port delays, since a chain can start on an s_axi_aclk flop.
+# clock of the port delays: -start counts them at the scan_in ports, which launch on clk, and
+# -end at the scan_out ports, which capture on clk. One chain ends on s_axi_aclk flops, behind a
+# lockup latch, and launches its scan_out on aclk.
 set_multicycle_path -setup -start 6 -from [get_ports {scan_in[*]}]
 set_multicycle_path -hold -start 5 -from [get_ports {scan_in[*]}]
 set_multicycle_path -setup 6 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 5 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold -end 5 -to [get_ports {scan_out[*]}]

@@ -24,12 +24,11 @@ module lane_config (
   logic [63:0] data_capture;
 
   // Capture the bus at the pins
+  // The valid bit has no reset: a word that left the source before a core reset reaches the
+  // weight memory of every lane, and the reset, at least 16 cycles long, ends with the bus empty.
+  // A SHIFT value that arrives during the reset is lost in the shift fields below, which it clears.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      valid_capture <= 1'b0;
-    end else begin
-      valid_capture <= cfg_valid;
-    end
+    valid_capture <= cfg_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -56,15 +56,17 @@ module weight_fetch #(
   end
 
   // Register the bank ports, configuration writes first
+  // A weight write goes ahead of the reset, so that a word on the bus when a core reset starts is
+  // written in every lane.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      bank_enable  <= '0;
-      bank_write   <= '0;
-      bank_address <= '0;
-    end else if (weight_write) begin
+    if (weight_write) begin
       bank_enable  <= weight_bank ? 2'b10 : 2'b01;
       bank_write   <= weight_bank ? 2'b10 : 2'b01;
       bank_address <= weight_word;
+    end else if (reset) begin
+      bank_enable  <= '0;
+      bank_write   <= '0;
+      bank_address <= '0;
     end else begin
       bank_enable  <= {read && upper_bank, read};
       bank_write   <= '0;

@@ -31,6 +31,7 @@ module control_regs (
   output logic [13:0]      coinc_window,
   output logic [31:0]      transit_delay,
   output logic [7:0][15:0] thresh,
+  output logic [7:0]       class_enable,
 
   // Configuration source
   output logic             cfg_valid,
@@ -44,6 +45,7 @@ module control_regs (
   localparam logic [13:0] IndexCoincWindow = 14'h003;
   localparam logic [13:0] IndexTransitDelay = 14'h004;
   localparam logic [13:0] IndexShift = 14'h005;
+  localparam logic [13:0] IndexClassEnable = 14'h006;
   localparam logic [13:0] IndexDropCount = 14'h010;
   localparam logic [13:0] IndexFrameCount = 14'h011;
   localparam logic [13:0] IndexStreamCount = 14'h012;
@@ -129,6 +131,9 @@ module control_regs (
           rdata = shift_word;
           if (req_write && !config_open)
             resp = RespSlverr;
+        end
+        IndexClassEnable: begin
+          rdata = {24'd0, class_enable};
         end
         IndexDropCount: begin
           rdata = drop_count;
@@ -244,6 +249,19 @@ module control_regs (
         endcase
       end
     end
+  end
+
+  // Apply a class enable write
+  // The mask is set, not cleared, by a core reset, so that every class can sort after one.
+  logic class_enable_write;
+
+  assign class_enable_write = perform && req_write && req_index == IndexClassEnable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      class_enable <= 8'hFF;
+    else if (class_enable_write && req_wstrb[0])
+      class_enable <= req_wdata[7:0];
   end
 
   // Send SHIFT and weight words to the lanes

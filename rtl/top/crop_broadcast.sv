@@ -136,27 +136,15 @@ module crop_broadcast (
     config_data[3] <= config_data[2];
   end
 
+  // The valid stages have no reset: a word that left the source before a core reset reaches every
+  // lane, whose weight memory takes it during the reset, and the reset, at least 16 cycles long,
+  // ends with the bus empty.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!column_rst_n[0])
-      config_valid[0] <= 1'b0;
-    else
-      config_valid[0] <= cfg_valid;
-
-    if (!column_rst_n[1])
-      config_valid[1] <= 1'b0;
-    else
-      config_valid[1] <= cfg_valid;
-
-    if (!column_rst_n[2])
-      config_valid[2] <= 1'b0;
-    else
-      config_valid[2] <= config_valid[1];
-
-    if (!column_rst_n[3])
-      config_valid[3] <= 1'b0;
-    else
-      config_valid[3] <= config_valid[2];
+    config_valid[0] <= cfg_valid;
+    config_valid[1] <= cfg_valid;
+    config_valid[2] <= config_valid[1];
+    config_valid[3] <= config_valid[2];
   end
 
   // Connect lane i to column i mod 4

@@ -13,6 +13,7 @@ module decision (
   input  logic             sel_coincident,
 
   input  logic [7:0][15:0] thresh,
+  input  logic [7:0]       class_enable,
 
   output logic [3:0]       pending,
   output logic             queue_empty,
@@ -47,7 +48,7 @@ module decision (
   // Take the upper class of a pair only when its score is strictly higher, to keep the lower index on a tie.
   always_comb begin
     for (int c = 0; c < Classes; c++) begin
-      below[c] = $signed(score[c]) < $signed(thresh[c]);
+      below[c] = $signed(score[c]) < $signed(thresh[c]) || !class_enable[c];
     end
     for (int p = 0; p < 4; p++) begin
       if ($signed(score[2 * p + 1]) > $signed(score[2 * p])) begin

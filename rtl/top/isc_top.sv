@@ -84,6 +84,7 @@ module isc_top (
   logic [13:0]      coinc_window;
   logic [31:0]      transit_delay;
   logic [7:0][15:0] thresh;
+  logic [7:0]       class_enable;
 
   // Frame the row stream
   logic        word_valid;
@@ -447,6 +448,7 @@ module isc_top (
     .sel_malformed  (sel_malformed),
     .sel_coincident (sel_coincident),
     .thresh         (thresh),
+    .class_enable   (class_enable),
     .pending        (decision_pending),
     .queue_empty    (queue_empty),
     .gate_valid     (gate_valid),
@@ -525,6 +527,7 @@ module isc_top (
     .coinc_window    (coinc_window),
     .transit_delay   (transit_delay),
     .thresh          (thresh),
+    .class_enable    (class_enable),
     .cfg_valid       (cfg_valid),
     .cfg_addr        (cfg_addr),
     .cfg_data        (cfg_data)
