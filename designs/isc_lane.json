@@ -59,7 +59,8 @@
       "+test=axi",
       "+test=backpressure",
       "+test=thresholds",
-      "+test=classes"
+      "+test=classes",
+      "+test=cfgreset"
     ]
   },
   "spec": "doc/specification.rst",

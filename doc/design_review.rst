@@ -131,7 +131,7 @@ same way.
    * - E1
      - The release 1.0 vectors write a random word to 0x018 and expect DECERR and read data 0. On 1.1 the write answers OKAY and sets the mask, the read returns it, and later cells of the same run leave with reason 1 where the model expects 0. The bench fails on the RTL and both netlists, and no directed case reaches the mutants of the new logic.
      - serious
-     - The model, the vector generator and the testbench change with the RTL, as patches in ``eco/release-1.1/``. The model holds the register and its rule, and 0x018 leaves the DECERR probes. Directed cases cover a disabled argmax class above its threshold, a saturated score at ``THRESH`` 32767 with its class disabled, a disabled class that is not the argmax, a write in the compare stage's cycle, a write with ``wstrb`` of 0, and the reset value.
+     - The model, the vector generator and the testbench change with the RTL, first as patches in ``eco/release-1.1/`` and now in the tree. The model holds the register and its rule, and 0x018 leaves the DECERR probes. Directed cases cover a disabled argmax class above its threshold, a saturated score at ``THRESH`` 32767 with its class disabled, a disabled class that is not the argmax, a write in the compare stage's cycle, a write with ``wstrb`` of 0, and the reset value.
      - bench on the RTL and both netlists, coverage and mutants on the 1.1 RTL; gate-level runs of the release 1.1 sign-off run on the ECO's netlist
    * - E2
      - Rerouting only the touched nets has never finished on this top. Run 16 stopped with DRT-1231 after about an hour, and the trials in runs 23 and 25 stopped with DRT-1231 on ``capture_score`` SI and SE pins that had not been touched, or took 25 minutes an iteration with 607 violations. A plan that depends on it has no route step known to finish.

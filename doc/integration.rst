@@ -7,8 +7,8 @@ um) that contains eight placed copies of one hardened lane partition
 lanes, so the top's layout and netlist are complete as delivered. The lane's
 views are delivered as well, for timing, verification and any assembly of your
 own around the lanes. Release 1.0 is signed off (run 25). Release 1.1 adds one
-register and is made as an ECO on release 1.0's top, as described at the end of
-these notes. The README lists what is closed and what is open, and
+register and mends the configuration broadcast under a core reset, as described
+at the end of these notes. The README lists what is closed and what is open, and
 signoff/pending gives each open item with its figure.
 
 Measured figures below name their run. The latest are lane run 25 and top
@@ -374,20 +374,17 @@ its cells leave with ``gate_reason`` 1 and ``gate_sort`` 0. With the mask at
 release 1.0 answered DECERR. doc/interface.rst gives the register and its
 hazard.
 
-For integration nothing else changes:
+Release 1.1 also mends the configuration broadcast, so that a weight word
+whose write is answered OKAY is held by every lane when a core reset follows
+it (the specification, Resets). Software sees no other change.
 
-* The top's ports, pin shapes, pin order and outline are release 1.0's, and
-  sign-off checks them against release 1.0's database (``frozen``).
-* The lane is not touched. Its GDS, abstract, timing views, netlist and
-  parasitics are the ones built for release 1.0, and serve both releases.
-* The top's constraints are unchanged.
-* The top's GDS, netlist and parasitics change where the ECO added its cells
-  and rerouted their nets. The new mask registers are scan flops in one of the
-  top's chains.
+For integration:
 
-The ECO runs on release 1.0's final top, which ``make start`` rebuilds from
-commit ``cbcbbf2`` under ``build/release-1.0``. ``make top-final`` then adds
-the new cells in free sites beside the cells they join, routes the changed
-nets and finishes the top in ``build/isc_top``, from which ``make handoff``
-copies the views as before.
+* The top's ports, pin shapes, pin order and outline are release 1.0's.
+* The lane's ports and outline are unchanged, but its RTL is, so the lane is
+  laid out again and every lane view is new.
+* Both levels are laid out from synthesis, so the top's GDS, netlist and
+  parasitics are new as well.
+* The top's ``func`` constraints time the hold of the ``scan_out`` ports in
+  ``clk`` periods (``-end``), including the chain that ends on ``aclk`` flops.
 

@@ -764,20 +764,13 @@ Where requests meet. With every bit at 1 the design behaves exactly as release
 1.0. The only change that software can see is then that 0x018 answers OKAY,
 where release 1.0 answered DECERR.
 
-No port, lane, memory, clock or budget changes. The argmax, the bin, the
-order of reasons and the five and six cycles from a lane's result register to
-the gate output stay as they are.
+No port, memory, clock or budget changes. The argmax, the bin, the order of
+reasons and the five and six cycles from a lane's result register to the gate
+output stay as they are.
 
-Release 1.0 has been handed off, so release 1.1 is built as an ECO on its
-routed top, rebuilt from commit ``cbcbbf2``, and not by a new run from
-synthesis. The frozen RTL stays as it is. The 1.1 RTL and test changes are
-patches in ``eco/release-1.1/`` that make applies to a copy. The ECO edits
-the top's database in the control registers and the decision unit:
-
-* 8 register bits for the mask, set to 1 by the core reset
-* their write enable, built from the request and its index
-* the response decode of index 6, which answers OKAY
-* the read terms of index 6
-* one term in each of the eight below-threshold compares
-
-The lane is not touched.
+Release 1.1 also mends the configuration broadcast under a core reset, so that
+a weight word reaches every lane or none (see Resets). That repair changes the
+lane's RTL as well as the top's, so both levels of release 1.1 are laid out
+again from synthesis, with the 1.1 RTL in the tree. The class enable was first
+made as an ECO on release 1.0's routed top. Its scripts and patches are kept in
+``eco/release-1.1/`` and run at commit ``c94eceb``.

@@ -26,6 +26,7 @@ OPCODES = {
     "WRITE": 1, "READ": 2, "WRRD": 3, "AT": 4, "BY": 5, "EPOCH": 6, "GATE": 7,
     "WAIT_DEC": 8, "WAIT_RESET": 10, "IDLE": 11, "CRESET": 12,
     "ARESET": 13, "BRESET": 14, "TRIAL": 15, "MARK": 16, "END": 17, "WRWR": 18,
+    "WEIGHT_TRIAL": 19,
 }
 RESET_KINDS = {"core": 1, "axi": 2, "both": 3}
 GATE_RANDOM = 2
@@ -349,6 +350,17 @@ class Run:
         self.step("TRIAL", addr=address, data=data, expect=old, mask=m.RESET_VALUE.get(address, 0),
                   a=RESET_KINDS[kind], b=0 if access == "write" else 1, c=offset, arg=16)
 
+    def weight_trial(self, data, offset):
+        """A WEIGHT_HI write whose first core reset edge comes offset cycles after the edge that
+        takes it, inside the current timed group."""
+        lo, hi = self.action_window()
+        action = m.Action("weight_trial", lo, hi, addr=m.WEIGHT_HI, data=data & m.MASK32, length=16)
+        self.actions.append(action)
+        self.step("WEIGHT_TRIAL", addr=m.WEIGHT_HI, data=data & m.MASK32, strb=0xF, c=offset, arg=16,
+                  action=action)
+        self.open_starts = []
+        self.discard_next = True
+
     def epoch(self):
         self.step("EPOCH")
         self.started = True
@@ -507,12 +519,15 @@ class Run:
             handle.write(banner + "\n".join(f"{self.encode_step(e):048x}" for e in self.steps) + "\n")
 
         # Decision: event [127:112], fire time [111:80], bin [79:77], sort [76], reason
-        # [75:74], latency checked [73], reason 0 or 1 either accepted [72], lane [71:64],
-        # start line [63:32], last line [31:0]
+        # [75:74], latency checked [73], reason 0 or 1 either accepted [72], bin with the old
+        # weight word [70:68], old word possible [67], lane [66:64], start line [63:32], last
+        # line [31:0]
         rows = []
         for d in self.decisions:
             flags = d.bin << 5 | d.sort << 4 | d.reason << 2 | int(d.checked_latency) << 1 | int(d.either)
-            word = d.event << 112 | d.time << 80 | flags << 72 | (d.lane & 0xFF) << 64
+            word = d.event << 112 | d.time << 80 | flags << 72 | (d.lane & 7) << 64
+            if d.old_bin is not None:
+                word |= d.old_bin << 68 | 1 << 67
             word |= d.start_line << 32 | d.last_line
             rows.append(f"{word:032x}")
         with open(os.path.join(path, "decisions.hex"), "w") as handle:
@@ -1371,6 +1386,86 @@ def classes_run(width, network):
     return run
 
 
+# Weight word under a core reset
+
+
+CFGRESET_OFFSETS = range(6)
+BIAS3_LOW = 132
+
+
+def bias3_word(top):
+    """Biases of classes 0 to 3 in which class top leads the others by far."""
+    word = 0
+    for c in range(4):
+        bias = 12000 + 1000 * c if c == top else -8000 - 1000 * c
+        word |= (bias & 0xFFFF) << (16 * c)
+    return word
+
+
+def build_cfgreset(width):
+    """Rewrite the bias3 word of classes 0 to 3 with the first core reset edge at each offset from the
+    edge that takes the write, then send a cell to every lane."""
+    run = Run("cfgreset", width, 101)
+    network = run.network
+
+    # Zero the layer 3 weights, so that each score is its bias shifted and the bin names the word
+    for address in range(112, 128):
+        network.image[address] = 0
+    network.image[BIAS3_LOW] = bias3_word(0)
+    network.image[BIAS3_LOW + 1] = sum(((-4000 - 1000 * c) & 0xFFFF) << (16 * c) for c in range(4))
+    network.thresholds = [0x8000] * 8
+    run.mark("setup")
+    run.load_weights()
+    run.configure(window=0, crop_sel=0)
+    run.epoch()
+
+    plans = []
+    for offset in CFGRESET_OFFSETS:
+        old_class, new_class = offset % 4, (offset + 1 + offset // 4) % 4
+        old, new = bias3_word(old_class), bias3_word(new_class)
+        plans.append((offset, old_class, new_class))
+        run.mark(f"offset {offset}")
+
+        # Put the old word back, then send the new one with the reset behind it
+        with run.gap(10):
+            run.write(m.CTRL, 0)
+            run.read(m.STATUS)
+            run.write(m.WEIGHT_ADDR, BIAS3_LOW)
+            run.write(m.WEIGHT_LO, old & m.MASK32)
+            run.write(m.WEIGHT_HI, old >> 32)
+            run.write(m.WEIGHT_ADDR, BIAS3_LOW)
+            run.write(m.WEIGHT_LO, new & m.MASK32)
+            run.weight_trial(new >> 32, offset)
+
+        # Restore the settings that the reset cleared and send one cell to each lane
+        run.line()
+        with run.gap(CONFIGURE_STEPS + 1):
+            run.configure(window=0, crop_sel=offset % 3)
+            run.read(m.WEIGHT_ADDR)
+        starts = []
+        for lane in range(m.LANES):
+            starts.append(run.line(sof=True))
+            run.line()
+        run.lines_until_closed()
+        run.cursor = max(run.cursor, result_time(run, starts[-1]) + 64)
+    run.final_checks()
+
+    # Check STATUS before each write, one cell a lane, and bins that tell the two words apart
+    decisions = run.solve()
+    statuses = [e["expect"] for e in run.steps if e["opcode"] == OPCODES["READ"] and e["addr"] == m.STATUS][:-1]
+    if statuses != [0x1FF] * len(plans):
+        raise RuntimeError(f"cfgreset: STATUS before the writes reads {[hex(v) for v in statuses]}")
+    for number, (offset, old_class, new_class) in enumerate(plans):
+        group = decisions[number * m.LANES:(number + 1) * m.LANES]
+        found = [(d.lane, d.bin, d.old_bin, d.reason) for d in group]
+        if found != [(lane, new_class, old_class, 0) for lane in range(m.LANES)]:
+            raise RuntimeError(f"cfgreset: offset {offset} gives {found}")
+        print(f"  cfgreset: offset {offset}, bin {new_class} with the new word and {old_class} with the old")
+    if len(decisions) != len(plans) * m.LANES:
+        raise RuntimeError(f"cfgreset: {len(decisions)} decisions")
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "lanes": build_lanes,
@@ -1382,6 +1477,7 @@ BUILDERS = {
     "backpressure": build_backpressure,
     "thresholds": build_thresholds,
     "classes": build_classes,
+    "cfgreset": build_cfgreset,
 }
 
 

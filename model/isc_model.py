@@ -328,6 +328,8 @@ class Decision:
     checked_latency: bool = True
     lost: bool = False
     either: bool = False
+    old_scores: list = None
+    old_bin: int = None
 
 
 class Ambiguous(Exception):
@@ -400,6 +402,7 @@ class TopModel:
         self.width = width
         self.lane_time = lane_cycles(width)
         self.image = {}
+        self.old_words = {}
         self.lane_shift = 0
         self.regs = dict(RESET_VALUE)
         self.unknown = set()
@@ -481,6 +484,7 @@ class TopModel:
                 return
             target = self.regs[WEIGHT_ADDR]
             self.image[target] = (action.data << 32) | self.regs[WEIGHT_LO]
+            self.old_words.pop(target, None)
             self.set_register(WEIGHT_ADDR, (target + 1) % 512, lo, hi)
             action.resp = OKAY
             return
@@ -594,7 +598,8 @@ class TopModel:
 
     def run(self, lines, actions):
         """Process the whole run; fills the actions' responses and the decisions."""
-        sequencer_resets = [(a.lo, a.hi, a.length) for a in actions if a.kind in ("core_reset", "both_reset")]
+        sequencer_resets = [(a.lo, a.hi, a.length) for a in actions
+                            if a.kind in ("core_reset", "both_reset", "weight_trial")]
         driver_resets = self.time_beats(lines, sequencer_resets)
         self.gate_changes += [(a.lo, a.level) for a in actions if a.kind == "gate"]
 
@@ -640,6 +645,9 @@ class TopModel:
             self.access(action)
         elif action.kind == "trial":
             self.trial(action)
+        elif action.kind == "weight_trial":
+            self.weight_trial(action)
+            self.discard_next = True
         elif action.kind in ("core_reset", "both_reset"):
             self.core_reset(action.lo, action.hi, action.length, True)
             self.discard_next = True
@@ -668,6 +676,24 @@ class TopModel:
         if action.access == "write":
             if reset == "core" or (reset == "axi" and target != WEIGHT_LO):
                 self.unknown.add(target)
+
+    def weight_trial(self, action):
+        """WEIGHT_HI write with a core reset close behind it.
+
+        The bench judges the response. A lane may keep the old word only when the write is
+        answered SLVERR, so the old word is kept beside the new one until the address is written
+        again.
+        """
+        lo, hi = action.lo, action.hi
+        if self.regs[CTRL] & 1 or not self.drained(lo, hi):
+            raise ValueError("a weight write with a reset needs ENABLE at 0 and every lane idle")
+        target = self.regs[WEIGHT_ADDR]
+        if target not in self.image:
+            raise ValueError(f"weight word {target} has no old value to keep")
+        self.old_words[target] = self.image[target]
+        self.image[target] = (action.data << 32) | self.regs[WEIGHT_LO]
+        action.resp = OKAY
+        self.core_reset(lo, hi, action.length, True)
 
     def line_start(self, index):
         line = self.lines[index]
@@ -784,11 +810,14 @@ class TopModel:
 
     def finish(self, cell):
         """Score a closed cell and place its result in the result path."""
-        scores = classify(self.crop(cell), self.image, self.lane_shift)
+        crop = self.crop(cell)
+        scores = classify(crop, self.image, self.lane_shift)
         n = self.lane_time
         select_lo, select_hi = cell.last_lo + n - 2, cell.last_hi + n + 20
         decision = Decision(cell.event, cell.fire_time, 0, 0, 0, cell.lane, cell.start_line,
                             cell.lines[-1], scores)
+        if self.old_words:
+            decision.old_scores = classify(crop, {**self.image, **self.old_words}, self.lane_shift)
         cell.decision = decision
         self.idle_history[cell.lane].set(cell.last_lo + n - 6, cell.last_hi + n + 20, 1)
 
@@ -835,6 +864,12 @@ class TopModel:
                 decision.bin, decision.reason = decide(decision.scores, settled[:8], settled[8],
                                                        cell.malformed, cell.coincident)
                 decision.sort = int(decision.reason == 0)
+                if decision.old_scores is not None:
+                    decision.old_bin, old_reason = decide(decision.old_scores, settled[:8], settled[8],
+                                                          cell.malformed, cell.coincident)
+                    if old_reason != decision.reason:
+                        raise Ambiguous(f"decision for event {decision.event:#x} has another reason with the old "
+                                        f"weight word")
                 if len(reasons) > 1:
                     if reasons != {0, 1}:
                         raise Ambiguous(f"decision for event {decision.event:#x} may give reasons {sorted(reasons)}")

@@ -12,6 +12,7 @@ function_checks() {
     step lane-function signoff run signoff/isc_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/lane_function
     step top-function signoff run signoff/isc_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/top_function
     step fourstate scripts/sim_fourstate.sh
+    step cfg-reset scripts/sim_cfg_reset.sh
 }
 function_checks > build/ci/function.out 2>&1 &
 function_job=$!
@@ -29,9 +30,9 @@ wait "$function_job"
 cat build/ci/function.out
 function_passed=$(grep -c "^ci: .* passed in" build/ci/function.out || true)
 function_failed=$(grep -c "^ci: .* FAILED in" build/ci/function.out || true)
-if [ $((function_passed + function_failed)) -ne 3 ]; then
-    echo "ci: the function checks reported $((function_passed + function_failed)) of 3 steps"
-    function_failed=$((3 - function_passed))
+if [ $((function_passed + function_failed)) -ne 4 ]; then
+    echo "ci: the function checks reported $((function_passed + function_failed)) of 4 steps"
+    function_failed=$((4 - function_passed))
 fi
 passed=$((passed + function_passed))
 failed=$((failed + function_failed))

@@ -27,6 +27,7 @@ module isc_top_tb;
   localparam logic [7:0] OP_MARK = 8'd16;
   localparam logic [7:0] OP_END = 8'd17;
   localparam logic [7:0] OP_WRWR = 8'd18;
+  localparam logic [7:0] OP_WEIGHT_TRIAL = 8'd19;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -171,6 +172,15 @@ module isc_top_tb;
   longint ar_edge;
   longint response_edge;
 
+  // Last weight write with a core reset behind it, and the bins that followed it
+  int weight_trial_offset = -1;
+  logic [1:0] weight_trial_response = 2'bxx;
+  bit trial_bin_set = 1'b0;
+  logic [2:0] trial_bin;
+  logic [2:0] trial_new_bin;
+  logic [2:0] trial_old_bin;
+  string trial_lanes [0:7];
+
   // Clock source: aclk rises with every other rising edge of clk
   initial begin : clock_source
     real period_ns;
@@ -287,6 +297,7 @@ module isc_top_tb;
     bit in_reset;
     bit expected_match;
     bit other_match;
+    bit bin_match;
     logic [1:0] other_reason;
     if (checking) begin
       seen = {gate_event, gate_time, gate_bin, gate_sort, gate_reason};
@@ -307,25 +318,43 @@ module isc_top_tb;
           entry = expected[decisions_checked];
           latency = cycle - line_last[entry[31:0]];
 
+          // Accept the old weight word's bin only after a weight write answered SLVERR
+          bin_match = gate_bin === entry[79:77] ||
+                      (entry[67] && weight_trial_response === SLVERR && gate_bin === entry[70:68]);
+
           // Accept the other of reasons 0 and 1 where a register write may meet the compare stage
           other_reason = entry[75:74] ^ 2'd1;
           expected_match = gate_event === entry[127:112] && gate_time === entry[111:80] &&
-                           gate_bin === entry[79:77] && gate_sort === entry[76] && gate_reason === entry[75:74];
+                           bin_match && gate_sort === entry[76] && gate_reason === entry[75:74];
           other_match = entry[72] && entry[75] == 1'b0 && gate_event === entry[127:112] &&
-                        gate_time === entry[111:80] && gate_bin === entry[79:77] &&
+                        gate_time === entry[111:80] && bin_match &&
                         gate_sort === (other_reason == 2'd0) && gate_reason === other_reason;
           if (!expected_match && !other_match) begin
-            fail($sformatf("decision %0d: event %h time %h bin %0d sort %0d reason %0d, expected event %h time %h bin %0d sort %0d reason %0d%s",
+            fail($sformatf("decision %0d: event %h time %h bin %0d sort %0d reason %0d, expected event %h time %h bin %0d%s sort %0d reason %0d%s, lane %0d",
                            decisions_checked, gate_event, gate_time, gate_bin, gate_sort, gate_reason,
-                           entry[127:112], entry[111:80], entry[79:77], entry[76], entry[75:74],
-                           entry[72] ? $sformatf(" or %0d", other_reason) : ""));
+                           entry[127:112], entry[111:80], entry[79:77],
+                           entry[67] && weight_trial_response === SLVERR ? $sformatf(" or %0d", entry[70:68]) : "",
+                           entry[76], entry[75:74], entry[72] ? $sformatf(" or %0d", other_reason) : "",
+                           entry[66:64]));
           end else if (entry[72]) begin
             $display("%s decision %0d: event %h bin %0d reason %0d sort %0d, lane %0d, %0d cycles after its last line, %s value",
-                     stamp(), decisions_checked, gate_event, gate_bin, gate_reason, gate_sort, entry[71:64], latency,
+                     stamp(), decisions_checked, gate_event, gate_bin, gate_reason, gate_sort, entry[66:64], latency,
                      expected_match ? "old" : "new");
           end else begin
             $display("%s decision %0d: event %h bin %0d reason %0d sort %0d, lane %0d, %0d cycles after its last line",
-                     stamp(), decisions_checked, gate_event, gate_bin, gate_reason, gate_sort, entry[71:64], latency);
+                     stamp(), decisions_checked, gate_event, gate_bin, gate_reason, gate_sort, entry[66:64], latency);
+          end
+
+          // Every lane must hold the same word after one weight write
+          if (entry[67]) begin
+            trial_lanes[entry[66:64]] = $sformatf("%0d", gate_bin);
+            if (!trial_bin_set && bin_match) begin
+              trial_bin = gate_bin;
+              trial_bin_set = 1'b1;
+            end else if (gate_bin !== trial_bin && bin_match) begin
+              fail($sformatf("decision %0d: lane %0d gives bin %0d after the weight write at offset %0d, where an earlier lane gave %0d",
+                             decisions_checked, entry[66:64], gate_bin, weight_trial_offset, trial_bin));
+            end
           end
           if (entry[73] && latency > latency_bound) begin
             fail($sformatf("decision %0d took %0d cycles from its last line, over %0d", decisions_checked, latency,
@@ -946,6 +975,120 @@ module isc_top_tb;
     end
   endtask
 
+  // Weight write with a core reset close behind it
+
+  function automatic string response_name(input bit done, input logic [1:0] response);
+    if (!done) begin
+      return "no response";
+    end
+    case (response)
+      OKAY: return "OKAY";
+      SLVERR: return "SLVERR";
+      default: return $sformatf("response %0d", response);
+    endcase
+  endfunction
+
+  task automatic report_weight_trial();
+    string lane_bins;
+    if (weight_trial_offset < 0) begin
+      return;
+    end
+    lane_bins = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_bins = {lane_bins, " ", trial_lanes[lane]};
+    end
+    $display("%s %s: offset %0d response %s, bins by lane%s (new word %0d, old word %0d)", stamp(), test_name,
+             weight_trial_offset, response_name(weight_trial_response !== 2'bxx, weight_trial_response), lane_bins,
+             trial_new_bin, trial_old_bin);
+  endtask
+
+  task automatic run_weight_trial(input int number, input logic [191:0] step);
+    int offset;
+    int length;
+    int ready_wait;
+    int response_wait;
+    longint taken;
+    longint raised;
+    logic [1:0] response;
+    logic [1:0] expected_response;
+    bit done;
+    logic [127:0] entry;
+    offset = int'(step[39:32]);
+    length = int'(step[31:0]);
+    taken = -1;
+    raised = -1;
+    report_weight_trial();
+
+    axi_align();
+    fork
+      axi_write(step[175:160], step[159:128], 4'hF, 0, 0, 0, response, done);
+
+      // Place the first edge that samples rst_n low at the given offset from the edge that takes
+      // the write. The readies are up for one aclk cycle before it, so it is two clk edges ahead.
+      begin
+        ready_wait = 0;
+        while (!(s_axi_awready === 1'b1 && s_axi_wready === 1'b1) && ready_wait < HANDSHAKE_LIMIT) begin
+          @(negedge clk);
+          ready_wait = ready_wait + 1;
+        end
+        if (ready_wait < HANDSHAKE_LIMIT) begin
+          taken = cycle + 2;
+          while (cycle + 1 < taken + offset) begin
+            @(negedge clk);
+          end
+          core_reset_edge = cycle + 1;
+          core_reset_length = length;
+          rst_n = 1'b0;
+          while (cycle + 1 < core_reset_edge + length) begin
+            @(negedge clk);
+          end
+          rst_n = 1'b1;
+        end
+      end
+
+      // Note the edge at which bvalid rises
+      begin
+        response_wait = 0;
+        while (s_axi_bvalid !== 1'b1 && response_wait < HANDSHAKE_LIMIT) begin
+          @(negedge clk);
+          response_wait = response_wait + 1;
+        end
+        raised = s_axi_bvalid === 1'b1 ? cycle : -1;
+      end
+    join
+    axi_align();
+
+    // A response raised at the first edge of the reset is the normal one, and any later one is SLVERR
+    expected_response = raised <= core_reset_edge ? OKAY : SLVERR;
+    if (taken < 0 || aw_edge != taken || w_edge != taken) begin
+      fail($sformatf("step %0d: weight write taken at edges %0d and %0d, planned %0d", number, aw_edge, w_edge,
+                     taken));
+    end else if (!done || raised < 0) begin
+      fail($sformatf("step %0d: weight write with a reset at offset %0d got no response", number, offset));
+    end else if (response !== expected_response) begin
+      fail($sformatf("step %0d: weight write with a reset at offset %0d answered %0d, raised %0d edges after it was taken, expected %0d",
+                     number, offset, response, raised - taken, expected_response));
+    end
+    $display("%s %s: weight write taken at edge %0d, rst_n sampled low from edge %0d (offset %0d), bvalid raised at offset %0d, %s",
+             stamp(), test_name, taken, core_reset_edge, core_reset_edge - taken, raised - taken,
+             response_name(done, response));
+
+    // Start a new group of lanes
+    weight_trial_offset = offset;
+    weight_trial_response = done ? response : 2'bxx;
+    trial_bin_set = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      trial_lanes[lane] = "-";
+    end
+    trial_new_bin = 'x;
+    trial_old_bin = 'x;
+    if (decisions_checked < decision_count) begin
+      entry = expected[decisions_checked];
+      trial_new_bin = entry[79:77];
+      trial_old_bin = entry[70:68];
+    end
+  endtask
+
   // Sequencer
 
   task automatic execute(input int number, input logic [191:0] step);
@@ -1009,8 +1152,10 @@ module isc_top_tb;
         pulse_both_resets();
       end
       OP_TRIAL: run_trial(step);
+      OP_WEIGHT_TRIAL: run_weight_trial(number, step);
       OP_MARK: $display("%s %s: %s", stamp(), test_name, $sformatf("%s", step[127:0]));
       OP_END: begin
+        report_weight_trial();
         if (decisions_checked != decision_count) begin
           fail($sformatf("%0d decisions seen, %0d expected", decisions_checked, decision_count));
         end

@@ -47,3 +47,9 @@ set ::eco_output_min [dict create {scan_out*} \
 # cfg_data[22] to u_lane_config/weight_data[22] (26 endpoints, configuration bus at its
 # rebudgeted 574 ps) and -2.7 ps on res_score[119]: the reroute of every net after the repair.
 set ::eco_setup_margin 20
+
+# Sizing moves only
+# The buffer moves build their trees from global routes, which a routed database read afresh does
+# not have: run 30's lane warned RSZ-0075 on res_score drivers and then crashed in the unbuffer
+# move (signal 11 in Resizer::stitchTrees). The top's ECO takes the same moves.
+set ::eco_setup_sequence "sizeup,swap,vt_swap"
