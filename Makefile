@@ -93,16 +93,22 @@ $(lane_stamps)/detail_route.done: $(lane_stamps)/detail_route.hash
 	touch $@
 
 # Lane hold repair on the routed database, on extracted parasitics
-# The ECO's repair and reroute, then threshold-voltage swaps on the rerouted database's own
-# extraction (flow/scripts/eco_vt.tcl), which need no new routing
+# The ECO's repair and reroute, a second round on its database (flow/isc_lane/eco_round2.tcl:
+# clock pins over the slew bound and the hold misses that the first round left), then
+# threshold-voltage swaps on the rerouted database's own extraction (flow/scripts/eco_vt.tcl),
+# which need no new routing
 $(eval $(call stage,isc_lane,eco,detail_route,route,flow/scripts/eco_hold.tcl flow/scripts/eco_view.tcl \
-  flow/scripts/eco_vt.tcl flow/scripts/extract_spef.tcl \
-  flow/scripts/via_resistance.tcl flow/scripts/port_register_skew.tcl @PRE_ECO_TCL,$(lane_results)/5_route.odb))
+  flow/scripts/eco_vt.tcl flow/scripts/extract_spef.tcl flow/isc_lane/eco_round2.tcl flow/isc_top/eco_touchup.tcl \
+  flow/isc_top/clock_chain.tcl flow/scripts/via_resistance.tcl flow/scripts/port_register_skew.tcl \
+  @PRE_ECO_TCL,$(lane_results)/5_route.odb))
 $(lane_stamps)/eco.done: $(lane_stamps)/eco.hash
 	$(call lane_run,extract_spef.tcl,5_4_extract) EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=5_route_extracted.spef
 	$(call lane_run,eco_hold.tcl,5_4_eco)
 	$(call lane_run,extract_spef.tcl,5_5_extract) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_4_eco.spef
-	$(call lane_run,eco_vt.tcl,5_5_vt) ECO_VT_DB=5_route.odb ECO_VT_SPEF=5_4_eco.spef ECO_VT_DB_OUT=5_route.odb
+	$(call lane_run,eco_hold.tcl,5_6_eco2) ECO_DB_IN=5_route.odb ECO_SPEF=5_4_eco.spef ECO_DB_OUT=5_route.odb \
+	  PRE_ECO_TCL=$(PROJECT_ROOT)/flow/isc_lane/eco_round2.tcl
+	$(call lane_run,extract_spef.tcl,5_7_extract) EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_6_eco2.spef
+	$(call lane_run,eco_vt.tcl,5_7_vt) ECO_VT_DB=5_route.odb ECO_VT_SPEF=5_6_eco2.spef ECO_VT_DB_OUT=5_route.odb
 	touch $@
 
 # Lane finish: final database, netlist and GDS

@@ -152,5 +152,33 @@ the same for ``pixel_last``. No bench run resets a lane in that cycle. The recor
 and scripts are not in the repository.
 
 With these tests the default draw still gives 27 of 30 and 18 of 20 and the coverage above, and
-the lane's run gives release 1.0's figures. Gate-level simulation of 1.1 runs in its sign-off
-run, which has not run yet.
+the lane's run gives release 1.0's figures. Gate-level simulation of 1.1 passed in the sign-off
+runs of run 29 at both levels.
+
+Configuration broadcast repair
+------------------------------
+
+The repair of the configuration bus under a core reset (runs/rtl_freeze.rst) adds the run
+``cfgreset``: a ``WEIGHT_HI`` write whose first low sample of ``rst_n`` comes 0 to 5 cycles
+after the write is taken, then one cell to each lane whose bin shows the bias word it holds. It
+failed on the RTL before the repair (lanes 2, 3, 6 and 7 kept the old word after OKAY at 2
+cycles, lanes 3 and 7 at 3 cycles) and passes after it, at ``OC_WIDTH`` 6, 8 and 10
+(scripts/sim_cfg_reset.sh). ``signoff run --only lock,design,bench,coverage,mutants -j 3`` on
+the working tree of commit ``6802dbb`` (a copy outside the repository, so ``lock`` did not run):
+
+=====  ============  ============  ==========  ============
+Level  Lines         Branches      Mutants     Control
+=====  ============  ============  ==========  ============
+lane   100%          100%          26 of 30    17 of 20
+top    99.84%        99.56%        27 of 30    18 of 20
+=====  ============  ============  ==========  ============
+
+The RTL change moved the lane's draw. Its survivors are those above but for ``post_process.sv:180``,
+which this draw did not pick, and one new one:
+
+* ``weight_fetch.sv:62``, bit 1 of ``bank_enable`` set in the reset branch: during a core reset
+  bank 1 is read at address 0 every cycle, with its write enable low. Bank 1's read data is
+  used only in layer 2 passes that hold a channel of 8 or more, and each such pass reads bank 1
+  a cycle before it takes the data, so the word read during the reset is replaced before any
+  use. This rests on reading the RTL. No recording bench or proof was run for it, and it has no
+  better test.

@@ -21,3 +21,8 @@ set ::eco_hold_margin 2
 # without it routed every net again and left 7 pins over the 320 ps slew limit at SS.
 set ::eco_design 1
 set ::eco_slew_margin 25
+
+# Keep the repairs off the gate_ready port's net
+# Its one load is the dont-touch pin buffer (post_cts.tcl), so the hold repair found no load to
+# buffer on it and stopped the ECO (run 30: RSZ-3015, then RSZ-3009 on the driver pin gate_ready).
+set_dont_touch [get_nets gate_ready]

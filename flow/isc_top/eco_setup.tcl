@@ -60,3 +60,8 @@ set ::eco_slew_margin 25
 # every net again, and sign-off then read -29.8 ps at SS from u_result_collect/sel_score[99] to
 # u_decision/compare_class[3] (54 endpoints).
 set ::eco_setup_margin 20
+
+# Keep the repairs off the gate_ready port's net
+# Its one load is the dont-touch pin buffer (post_cts.tcl), so the hold repair found no load to
+# buffer on it and stopped the ECO (run 30: RSZ-3015, then RSZ-3009 on the driver pin gate_ready).
+set_dont_touch [get_nets gate_ready]

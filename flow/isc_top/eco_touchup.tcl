@@ -49,7 +49,8 @@ set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_pat
 set endpoints {}
 foreach end $ends {
   set pin [get_property $end endpoint]
-  if {[$pin is_top_level_port]} {
+  # A level can let output ports take the buffers too (::eco_touchup_ports)
+  if {[$pin is_top_level_port] && !([info exists ::eco_touchup_ports] && $::eco_touchup_ports)} {
     continue
   }
   set cells {}
@@ -78,6 +79,9 @@ foreach entry $endpoints {
 set registers_swapped 0
 foreach entry $endpoints {
   lassign $entry pin cells
+  if {[$pin is_top_level_port]} {
+    continue
+  }
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set name [[$inst getMaster] getName]
   if {[regexp {^(SDFH\w*_ASAP7_75t_)(R|L)$} $name -> stem flavour]} {
@@ -94,31 +98,59 @@ foreach entry $endpoints {
   lassign $entry pin cells
   set hold [get_property $pin slack_min]
   set setup [get_property $pin slack_max]
-  set term [sta::sta_to_db_pin $pin]
-  set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  if {[$pin is_top_level_port]} {
+    set name [get_full_name $pin]
+    set term [$block findBTerm $name]
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set term [sta::sta_to_db_pin $pin]
+    set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    lassign [[$term getInst] getLocation] x y
+  }
   if {$hold >= $::eco_touchup_hold} {
     continue
   }
-  if {$setup < $::eco_touchup_setup} {
+  # A level can give a miss more than one buffer (::eco_touchup_step ps of hold each at FF, at
+  # most ::eco_touchup_count, each taking ::eco_touchup_cost ps of setup at SS)
+  set count 1
+  if {[info exists ::eco_touchup_step]} {
+    set count [expr {min($::eco_touchup_count, int(ceil(($::eco_touchup_hold - $hold) / $::eco_touchup_step)))}]
+  }
+  set cost [expr {[info exists ::eco_touchup_cost] ? ($count - 1) * $::eco_touchup_cost : 0}]
+  set floor [expr {$::eco_touchup_setup + $cost}]
+  set master $buffer_master
+  # An output port gets one buffer of its own kind (::eco_touchup_port_buffer), with its own
+  # setup floor (::eco_touchup_port_setup)
+  if {[$pin is_top_level_port]} {
+    set count 1
+    set floor $::eco_touchup_port_setup
+    set master [[ord::get_db] findMaster $::eco_touchup_port_buffer]
+  }
+  if {$setup < $floor} {
     puts [format "ECO touchup: %s hold %.1f ps, setup %.1f ps: left" $name $hold $setup]
     incr left
     continue
   }
-  lassign [[$term getInst] getLocation] x y
-  set index 0
-  while {[$block findInst "touchup_hold_$index"] ne "NULL"} {
-    incr index
+  set names {}
+  for {set buffered 0} {$buffered < $count} {incr buffered} {
+    set index 0
+    while {[$block findInst "touchup_hold_$index"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master "touchup_hold_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [$term getNet]
+    $term disconnect
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block "touchup_hold_${index}_net"]
+    [$buffer findITerm Y] connect $out
+    $term connect $out
+    lappend names [$buffer getName]
   }
-  set buffer [odb::dbInst_create $block $buffer_master "touchup_hold_$index"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [$term getNet]
-  $term disconnect
-  [$buffer findITerm A] connect $net
-  set out [odb::dbNet_create $block "touchup_hold_${index}_net"]
-  [$buffer findITerm Y] connect $out
-  $term connect $out
-  puts [format "ECO touchup: %s hold %.1f ps, setup %.1f ps: %s" $name $hold $setup [$buffer getName]]
+  puts [format "ECO touchup: %s hold %.1f ps, setup %.1f ps: %s" $name $hold $setup [join $names ", "]]
   incr mended
 }
 if {$mended} {
