@@ -14,6 +14,12 @@ source [file join [file dirname [info script]] clock_chain.tcl]
 set block [ord::get_db_block]
 set slewed {}
 foreach pin [sta::all_registers -clock_pins] {
+  # Leave macros' clock pins alone: a buffer there delays the macro's clock, and lane run 30's
+  # second round, which buffered an SRAM's clock pin at 59.0 ps, ended with hold -5.5 ps on that
+  # SRAM's data inputs.
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+    continue
+  }
   set worst [get_property $pin slew_max]
   if {[string is double -strict $worst] && $worst > $::eco_clock_slew_ss} {
     lappend slewed [list [sta::sta_to_db_pin $pin] $worst]

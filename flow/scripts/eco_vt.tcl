@@ -201,7 +201,7 @@ proc vt_pass {delay} {
           continue
         }
         set master [$inst getMaster]
-        if {[$master isBlock] || ([$master isSequential] && !$registers) ||
+        if {[$inst isDoNotTouch] || [$master isBlock] || ([$master isSequential] && !$registers) ||
             [set other [other_master $master $step]] eq "NULL"} {
           continue
         }
@@ -263,7 +263,8 @@ proc slew_pass {} {
   foreach sta_inst [get_cells *] {
     set inst [sta::sta_to_db_inst $sta_inst]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || ([$master isSequential] && !$registers)} {
+    if {[$inst isDoNotTouch] || [$master isBlock] || [$master getType] ne "CORE" ||
+        ([$master isSequential] && !$registers)} {
       continue
     }
     set slew_before [cell_net_slew $sta_inst]
