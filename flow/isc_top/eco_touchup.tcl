@@ -17,7 +17,7 @@ foreach pin [sta::all_registers -clock_pins] {
   # Leave macros' clock pins alone: a buffer there delays the macro's clock, and lane run 30's
   # second round, which buffered an SRAM's clock pin at 59.0 ps, ended with hold -5.5 ps on that
   # SRAM's data inputs.
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     continue
   }
   set worst [get_property $pin slew_max]
