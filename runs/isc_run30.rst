@@ -124,3 +124,27 @@ Run 25's rounds ended at setup +10.8 ps and hold +0.7 ps in the same view. The t
 cells, 11.36% SLVT (scripts/check_slvt.tcl), and scripts/check_top_floorplan.tcl passes on it.
 No sign-off run, flat timing, scan shift or hand-off was run on this top: it was built on the
 lane's first views, which the lane's second round replaces, and its hold at FF already misses.
+
+Lane with the second round
+--------------------------
+
+In the second work tree the round first stopped on a missing bracket in the touch-up's macro
+test (fixed in ``18b2a0a``). Its round, extraction, threshold-voltage round, finish and views
+were then run by hand from that command on. The round buffered one clock pin and four hold
+endpoints, ``res_score[30]`` among them, and the threshold-voltage round read setup -1.3 to
+0.0 ps and hold -0.4 ps in its own view. Its sign-off run (``-j 10``, no record, ``lock`` not run
+outside the repository):
+
+::
+
+   SIGNOFF FAIL isc_lane (not signed off): 24 passed; failed: equiv, rtl, structure, slack
+   fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (output3747)
+   fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": res_score[30]
+   fail output_setup/func/SS: -0.000289 ns, res_score[80]; 3 of 148 endpoints miss
+   fail output_hold/func/FF: -0.000384 ns, res_score[21]; 1 of 148 endpoints miss
+
+Clocks, electrical, routing, power and the scan-hop holds pass. The touch-up had moved the
+``res_score[30]`` port to a new net, and the written netlist joined both nets to the port. The
+port insertion now buffers on the driver's side and leaves the port on the net of its own name.
+That change has not been run. The ``res_score`` outputs are left with a window of well under a
+picosecond each way at their budgets.

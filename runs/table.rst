@@ -54,6 +54,12 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)  Hold (ps)  O
 27   rebuilt on a new machine        GDS        +16.0     0         +2.3       0         0    4,371.3    35,283
      (build inputs of f103fca);
      sign-off record unchanged
+30   1.1 RTL with the configuration  GDS        +9.1      0         -13.4      0         0    4,360.5    35,090
+     broadcast repair; setup repair
+     by sizing only
+30b  run 30 with the ECO's second    GDS        -0.3      n/a       -0.4       0         n/a  4,361      35,093
+     round (work tree, partly by
+     hand); res_score port loop
 ===  ==============================  =========  ========  ========  =========  ========  ===  =========  ======
 
 Run 23 is the current lane and passes its whole sign-off run (SIGNOFF PASS, runs/isc_run23.rst).
@@ -162,6 +168,11 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      wiring, so that the router
      checks every rule against
      them (make signoff of f4f651c)
+30   release 1.1 with the            GDS        +9.1      0            -12.7      0         n/a  n/a        38,953
+     configuration broadcast
+     repair, both levels from
+     synthesis on the first lane's
+     views; flow reports only
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 Runs 21 and 23 give their sign-off runs' figures and their cell counts from

@@ -149,11 +149,25 @@ foreach entry $endpoints {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [$term getNet]
-    $term disconnect
-    [$buffer findITerm A] connect $net
-    set out [odb::dbNet_create $block "touchup_hold_${index}_net"]
-    [$buffer findITerm Y] connect $out
-    $term connect $out
+    set side [odb::dbNet_create $block "touchup_hold_${index}_net"]
+    if {[$pin is_top_level_port]} {
+      # Insert on the driver's side, so that the port keeps the net of its own name: with the port
+      # moved to a new net, the written netlist joined both nets to the port (lane run 30, loop
+      # and fighting drivers on res_score[30] in sign-off's structure check)
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          $driver disconnect
+          $driver connect $side
+        }
+      }
+      [$buffer findITerm A] connect $side
+      [$buffer findITerm Y] connect $net
+    } else {
+      $term disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $side
+      $term connect $side
+    }
     lappend names [$buffer getName]
   }
   puts [format "ECO touchup: %s hold %.1f ps, setup %.1f ps: %s" $name $hold $setup [join $names ", "]]
