@@ -99,7 +99,8 @@ $(lane_stamps)/detail_route.done: $(lane_stamps)/detail_route.hash
 # which need no new routing
 $(eval $(call stage,isc_lane,eco,detail_route,route,flow/scripts/eco_hold.tcl flow/scripts/eco_view.tcl \
   flow/scripts/eco_vt.tcl flow/scripts/extract_spef.tcl flow/isc_lane/eco_round2.tcl flow/isc_top/eco_touchup.tcl \
-  flow/isc_top/clock_chain.tcl flow/scripts/via_resistance.tcl flow/scripts/port_register_skew.tcl \
+  flow/isc_top/clock_chain.tcl flow/scripts/spef_drop_nets.py flow/scripts/via_resistance.tcl \
+  flow/scripts/port_register_skew.tcl \
   @PRE_ECO_TCL,$(lane_results)/5_route.odb))
 $(lane_stamps)/eco.done: $(lane_stamps)/eco.hash
 	$(call lane_run,extract_spef.tcl,5_4_extract) EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=5_route_extracted.spef

@@ -9,19 +9,23 @@
 # - clock slew 70.9 ps at TT on u_post_process/feature_write_data[62] CLK (limit 60 ps).
 # This round keeps the first round's budgets and reroute, and runs the top's touch-up
 # (eco_touchup.tcl) ahead of a hold repair with a margin of 5 ps: clock pins over 58 ps of slew at
-# SS get a buffer of their own, and a register pin or output port still under 1 ps of hold gets
+# SS get a buffer of their own, and a register pin or output port under the floor below gets
 # up to three BUFx2_ASAP7_75t_R (about 11 ps each at FF, 24 ps at SS) where its setup allows. The
 # second round of run 30 left res_score[30] at -2.6 ps in its own view (RSZ-0064), so the output
 # ports take the touch-up's buffers too: one BUFx2_ASAP7_75t_SL (about 11 ps at FF, 17 ps at SS)
-# where the ECO's view leaves 20 ps of setup. That view read 24.7 ps of setup on res_score[30],
-# where sign-off read 110.6 ps.
+# where the ECO's view leaves 20 ps of setup.
+# With a floor of 1 ps, the round's hold repair found 61 endpoints under its 5 ps margin, the
+# worst res_score[43] at +1.0 ps, and buffered none (RSZ-0064). The reroute then took up to
+# 1.4 ps of hold from those ports (res_score[21], at +1.0 ps or more in this round's view, read
+# -0.4 ps at FF in sign-off). So the floor is 4 ps here: an output port or register pin under
+# 4 ps of hold gets its buffer ahead of the reroute.
 source [file join [file dirname [info script]] eco_setup.tcl]
 set ::eco_setup 0
 set ::eco_scripts [list [file join [file dirname [info script]] .. isc_top eco_touchup.tcl]]
 set ::eco_clock_slew_ss 58
 set ::eco_clock_slew_cell BUFx4_ASAP7_75t_L
 set ::eco_hold_buffer BUFx2_ASAP7_75t_R
-set ::eco_touchup_hold 1
+set ::eco_touchup_hold 4
 set ::eco_touchup_setup 40
 set ::eco_touchup_step 10
 set ::eco_touchup_count 3

@@ -53,3 +53,8 @@ set ::eco_setup_margin 20
 # not have: run 30's lane warned RSZ-0075 on res_score drivers and then crashed in the unbuffer
 # move (signal 11 in Resizer::stitchTrees). The top's ECO takes the same moves.
 set ::eco_setup_sequence "sizeup,swap,vt_swap"
+
+# Output ports within 2 ps of either end of their window after the threshold-voltage round's
+# passes get swaps of their own (eco_vt.tcl, step 3). Lane run 30's result bus ended at 0.0 ps
+# of setup and -0.4 ps of hold in that round's view.
+set ::eco_vt_ports 1

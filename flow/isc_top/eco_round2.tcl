@@ -10,11 +10,12 @@ set ::eco_reroute all
 # and run 23's one pin over it read 85.4 ps at TT.
 set ::eco_clock_slew_ss 58
 set ::eco_clock_slew_cell BUFx4_ASAP7_75t_L
-# Hold misses under 1 ps: the BUFx2 hold buffers on their paths become SLVT, and those with at
-# least 20 ps of setup left then get one BUFx2_ASAP7_75t_SL more (eco_touchup.tcl gives the
-# delays).
+# Hold under 3 ps: the BUFx2 hold buffers on their paths become SLVT, and those with at least
+# 20 ps of setup left then get one BUFx2_ASAP7_75t_SL more (eco_touchup.tcl gives the delays).
+# Run 30's round, with a floor of 1 ps, ended at -0.2 ps of hold in its own view (RSZ-0064),
+# and the reroute took 1.4 ps more (row_data[126], -1.6 ps at FF in the flow's report).
 set ::eco_hold_buffer BUFx2_ASAP7_75t_SL
-set ::eco_touchup_hold 1
+set ::eco_touchup_hold 3
 set ::eco_touchup_setup 20
 set ::eco_hold_margin 2
 # Slew and capacitance repair before the hold repair, as in the first round: run 24's round

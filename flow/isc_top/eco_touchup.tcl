@@ -12,6 +12,28 @@
 # row_data[39] (RSZ-0064), which has +21.0 ps of setup at SS.
 source [file join [file dirname [info script]] clock_chain.tcl]
 set block [ord::get_db_block]
+
+# Time again after the edits: placement estimates for every net, then the extraction over them,
+# less the nets whose pins the touch-up changed. Those keep their estimates: read from the
+# extraction, a net that lost a load kept the wire to that load's old pin, and the new buffer's
+# input, absent from the extraction, was timed with no wire at all. Top run 30's second round
+# buffered the clock pin of u_reset_tree/pin_rst_n$_DFF_P_ at the end of a long leaf wire; its
+# hold repair saw the rst_n path met, and the flow's report after the reroute read -12.7 ps at FF.
+set changed_nets {}
+set ::touchup_scripts [file normalize [file join [file dirname [info script]] .. scripts]]
+proc touchup_parasitics {changed} {
+  set listing [file join $::env(OBJECTS_DIR) touchup_nets.txt]
+  set spef [file join $::env(OBJECTS_DIR) touchup.spef]
+  set handle [open $listing w]
+  puts $handle [join [lsort -unique $changed] \n]
+  close $handle
+  exec python3 [file join $::touchup_scripts spef_drop_nets.py] \
+    $::env(RESULTS_DIR)/$::eco_spef $listing $spef >@ stdout
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
 set slewed {}
 foreach pin [sta::all_registers -clock_pins] {
   # Leave macros' clock pins alone: a buffer there delays the macro's clock, and lane run 30's
@@ -28,16 +50,13 @@ foreach pin [sta::all_registers -clock_pins] {
 set master [[ord::get_db] findMaster $::eco_clock_slew_cell]
 foreach entry $slewed {
   lassign $entry term worst
+  lappend changed_nets [[$term getNet] getName]
   buffer_chain [$term getNet] [list $term] 1 clk_slew $master
   puts [format "ECO touchup: %s/%s at %.1f ps of slew at SS gets a %s" [[$term getInst] getName] \
     [[$term getMTerm] getName] $worst $::eco_clock_slew_cell]
 }
 if {[llength $slewed]} {
-  # Time again on the extracted parasitics over placement estimates for the new nets
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::eco_spef
-  }
+  touchup_parasitics $changed_nets
 }
 
 # Hold misses
@@ -149,6 +168,7 @@ foreach entry $endpoints {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [$term getNet]
+    lappend changed_nets [$net getName]
     set side [odb::dbNet_create $block "touchup_hold_${index}_net"]
     if {[$pin is_top_level_port]} {
       # Insert on the driver's side, so that the port keeps the net of its own name: with the port
@@ -174,10 +194,7 @@ foreach entry $endpoints {
   incr mended
 }
 if {$mended} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::eco_spef
-  }
+  touchup_parasitics $changed_nets
 }
 puts "ECO touchup: [llength $slewed] clock pins buffered; $swapped hold buffers and\
   $registers_swapped registers made SLVT; $mended hold endpoints buffered, $left left"

@@ -108,7 +108,7 @@ $(top_stamps)/detail_route.done: $(top_stamps)/detail_route.hash
 # threshold-voltage round on that database's own extraction (eco_round3.tcl) mends what the
 # reroute moved; registers may go slower in it.
 $(eval $(call stage,isc_top,eco,detail_route,route,flow/scripts/eco_hold.tcl flow/scripts/eco_view.tcl flow/scripts/eco_vt.tcl flow/scripts/extract_spef.tcl flow/scripts/via_resistance.tcl @PRE_ECO_TCL \
-  flow/isc_top/eco_clock_trim.tcl flow/isc_top/eco_round2.tcl flow/isc_top/eco_round3.tcl flow/isc_top/eco_touchup.tcl flow/isc_top/fresh_sdc.tcl flow/isc_top/clock_chain.tcl flow/scripts/port_register_skew.tcl @LANE_INSERTION_SLOW @LANE_INSERTION_FAST,$(top_results)/5_route.odb))
+  flow/isc_top/eco_clock_trim.tcl flow/isc_top/eco_round2.tcl flow/isc_top/eco_round3.tcl flow/isc_top/eco_touchup.tcl flow/scripts/spef_drop_nets.py flow/isc_top/fresh_sdc.tcl flow/isc_top/clock_chain.tcl flow/scripts/port_register_skew.tcl @LANE_INSERTION_SLOW @LANE_INSERTION_FAST,$(top_results)/5_route.odb))
 $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	$(call top_run,extract_spef.tcl,5_4_extract) EXTRACT_DB=5_3_fillcell.odb EXTRACT_SPEF=5_route_extracted.spef
 	$(call top_run,../isc_top/fresh_sdc.tcl,5_4_sdc) FRESH_DB=5_3_fillcell.odb \

@@ -172,6 +172,10 @@ proc vt_pass {delay} {
   set swapped 0
   set refused 0
   set tried [dict create]
+  # The design's setup WNS before the pass, after a full update: read incrementally after lane
+  # run 30's setup pass, it was -332.0 ps, which let that round's hold swaps take the setup WNS
+  # from 17.3 to 2.0 ps in a trial on its database
+  sta::find_timing -full_update
   set wns_before [ps [sta::worst_slack_cmd max]]
   for {set round 1} {$round <= 20} {incr round} {
     set ends [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
@@ -289,9 +293,84 @@ proc slew_pass {} {
   puts "ECO VT: $over cells drive pins over $slew_bound ps of slew; $swapped made faster"
   return $swapped
 }
+# 3. Output ports, only where the level's PRE_ECO_TCL sets ::eco_vt_ports to 1: each output port
+#    under ::eco_vt_port_setup ps of setup (default 2) or ::eco_vt_port_hold ps of hold (default
+#    2) has the cells of its worst path swapped one flavour at a time, from the port back:
+#    faster for setup, slower for hold, registers included. A swap stays if the port gains, its
+#    other check stays at its floor or above, and every path through the cell keeps positive
+#    slack on that other check. After lane run 30's second round this session's view read the
+#    result bus at 0.0 ps of setup (res_score[80]) and -0.4 ps of hold (res_score[21]), and
+#    sign-off at -0.3 and -0.4 ps. In a trial of the round on that database, the setup WNS
+#    ended at +8.1 ps and this pass made 8 swaps for hold; three ports stayed under 2 ps of
+#    hold, down to -0.4 ps on res_score[21], whose path is all in R, the slowest flavour, and
+#    whose register in R took its 23.1 ps of setup to -0.2 ps. The touch-up of the round before
+#    buffers such ports ahead of the reroute.
+proc port_pass {} {
+  global slvt_share slvt cells_total
+  set setup_floor [setting eco_vt_port_setup 2.0]
+  set hold_floor [setting eco_vt_port_hold 2.0]
+  set swapped 0
+  set short 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach {delay own other step floor other_floor} [list max slack_max slack_min 1 $setup_floor $hold_floor \
+                                                        min slack_min slack_max -1 $hold_floor $setup_floor] {
+      set slack [get_property $port $own]
+      if {![string is double -strict $slack] || $slack >= $floor} {
+        continue
+      }
+      set cells {}
+      foreach point [get_property [find_timing_paths -path_delay $delay -to $port] points] {
+        set pin [get_property $point pin]
+        if {[$pin is_driver] && ![sta::is_clock $pin] && ![$pin is_top_level_port]} {
+          set cells [linsert $cells 0 [list [$pin instance] [sta::sta_to_db_inst [$pin instance]]]]
+        }
+      }
+      foreach cell $cells {
+        lassign $cell sta_inst inst
+        while {[get_property $port $own] < $floor} {
+          set master [$inst getMaster]
+          if {[$inst isDoNotTouch] || [$master isBlock] || [set next [other_master $master $step]] eq "NULL"} {
+            break
+          }
+          set to_slvt [expr {[string match *_SL [$next getName]] - [string match *_SL [$master getName]]}]
+          if {$to_slvt > 0 && $slvt + 1 > $slvt_share * $cells_total} {
+            break
+          }
+          set before [get_property $port $own]
+          $inst swapMaster $next
+          if {[get_property $port $own] > $before && [get_property $port $other] >= $other_floor &&
+              [cell_slack $sta_inst $other] > 0.0} {
+            incr swapped
+            incr slvt $to_slvt
+            puts [format "ECO VT: %s %s %.1f to %.1f ps, %s to %s" $name \
+              [expr {$delay eq "max" ? "setup" : "hold"}] $before [get_property $port $own] \
+              [$inst getName] [$next getName]]
+          } else {
+            $inst swapMaster $master
+            break
+          }
+        }
+      }
+      if {[get_property $port $own] < $floor} {
+        incr short
+        puts [format "ECO VT: %s %s %.1f ps, under the floor of %.1f ps" $name \
+          [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $port $own] $floor]
+      }
+    }
+  }
+  puts "ECO VT: output ports, $swapped swaps, $short checks left under their floors"
+  return $swapped
+}
 set for_slew [expr {$slew_checks ? [slew_pass] : 0}]
 set faster [vt_pass max]
 set slower [vt_pass min]
+if {[setting eco_vt_ports 0]} {
+  port_pass
+}
+# A full update first: the incremental one read -4,443.2 ps of setup WNS after the port pass in a
+# trial on lane run 30's second round, where a full update read +2.0 ps (see design_wns_kept)
+sta::find_timing -full_update
 set after_setup [ps [sta::worst_slack_cmd max]]
 set after_hold [ps [sta::worst_slack_cmd min]]
 puts [format "ECO VT: %d swaps to a faster flavour and %d to a slower one; setup WNS %.1f to %.1f ps,\
