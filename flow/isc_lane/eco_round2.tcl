@@ -33,4 +33,8 @@ set ::eco_touchup_cost 25
 set ::eco_hold_margin 5
 set ::eco_touchup_ports 1
 set ::eco_touchup_port_buffer BUFx2_ASAP7_75t_SL
-set ::eco_touchup_port_setup 20
+# The port buffer's floor is 15 ps of setup: with 20 ps, ports at 1.2 to 3.8 ps of hold and 15 to
+# 19.8 ps of setup were left (res_score[33], res_score[21]) in a first try of this round. A port
+# that the buffer takes under 2 ps of setup gets faster cells in the threshold-voltage round's
+# port pass, which took run 30's result ports from 0.0 to 4.9 ps or more in a trial.
+set ::eco_touchup_port_setup 15

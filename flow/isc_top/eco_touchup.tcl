@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 # buffered the clock pin of u_reset_tree/pin_rst_n$_DFF_P_ at the end of a long leaf wire; its
 # hold repair saw the rst_n path met, and the flow's report after the reroute read -12.7 ps at FF.
 set changed_nets {}
+set created_nets {}
 set ::touchup_scripts [file normalize [file join [file dirname [info script]] .. scripts]]
 proc touchup_parasitics {changed} {
   set listing [file join $::env(OBJECTS_DIR) touchup_nets.txt]
@@ -168,8 +169,12 @@ foreach entry $endpoints {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [$term getNet]
-    lappend changed_nets [$net getName]
+    # A second buffer's input net is the first one's new net, which the extraction does not have
+    if {[$net getName] ni $created_nets} {
+      lappend changed_nets [$net getName]
+    }
     set side [odb::dbNet_create $block "touchup_hold_${index}_net"]
+    lappend created_nets [$side getName]
     if {[$pin is_top_level_port]} {
       # Insert on the driver's side, so that the port keeps the net of its own name: with the port
       # moved to a new net, the written netlist joined both nets to the port (lane run 30, loop
