@@ -16,7 +16,7 @@ partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
 | 1.0 | `cbcbbf2` | first release | SIGNOFF PASS at both levels, recorded and with the release bars (run 25) |
-| 1.1 | not released | `CLASS_ENABLE` at 0x018, and weight words that reach every lane or none across a core reset | not signed off: run 30 laid out both levels, and its lane and top miss hold (below) |
+| 1.1 | not released | `CLASS_ENABLE` at 0x018, and weight words that reach every lane or none across a core reset | not signed off: run 31's lane passes sign-off, and its top has no sign-off run yet (below) |
 
 Release 1.0 was built by a clean `make signoff` of commit `f103fca` (the same design, flow and
 constraints as `cbcbbf2`), and each level passed its recorded run and its release bars
@@ -31,20 +31,21 @@ and run at commit `c94eceb`.
 
 ## Targets and results
 
-Run 30 is the first layout of the 1.1 RTL (runs/isc_run30.rst). Its lane was built and signed off
-from commit `6802dbb`, and built again with the ECO's second round of `18b2a0a` in a second work
-tree. Its top was built on the first lane's views, and has no sign-off run. Function figures come
-from `signoff run --only lock,design,bench,coverage,mutants` on the tree of `6802dbb`
+Run 31 (runs/isc_run31.rst) is `make signoff` of commit `259f2cc` on the stages that run 30 left
+(runs/isc_run30.rst): the lane from its ECO stage on, the top from synthesis on the lane's new
+views. The lane's figures below come from its sign-off run in that build. The top's come from run
+30, built on the lane's earlier views, until run 31's top is finished. Function figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on the tree of `6802dbb`
 (runs/bench_mutants.rst). Release 1.0's figures are in runs/isc_run25.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane | 1.2 GHz (833.3 ps) | first build: setup +9.1 ps at SS, hold -13.4 ps at FF (scan hop), output hold -0.2 ps; second round: output setup -0.3 ps at SS, output hold -0.4 ps at FF on `res_score` | lane, run 30 |
-| Clock slew | 60 ps at TT | lane: 70.9 ps in the first build, within the limit after the second round | lane, run 30 |
-| Lane cells (planned 27,000) | 54,000 | 30,160 synthesized, 35,090 routed | lane, run 30 |
-| Static IR drop, power | 0.5% lane | lane 0.21%, 20.01 mW | lane, run 30 |
-| SLVT share, lane | 35% | 23.35% | scripts/check_slvt.tcl, run 30 |
-| Scan chains, lane | every chain shifts | 2 chains | scripts/sim_scan_shift.sh, run 30 |
+| Core clock, lane | 1.2 GHz (833.3 ps) | setup +5.3 ps at SS, hold +2.7 ps at FF | lane sign-off, run 31 |
+| Clock slew | 60 ps at TT | lane 28.6 ps | lane sign-off, run 31 |
+| Lane cells (planned 27,000) | 54,000 | 30,160 synthesized, 35,119 routed | lane, run 31 |
+| Static IR drop, power | 0.5% lane | lane 0.21%, 20.01 mW | lane sign-off, run 31 |
+| SLVT share, lane | 35% | 23.35% | scripts/check_slvt.tcl, run 31 |
+| Scan chains, lane | every chain shifts | 2 chains of 1,576 flops | scripts/sim_scan_shift.sh, run 31 |
 | Core clock, top | 1.2 GHz (833.3 ps) | func: setup +9.1 ps at SS, hold -12.7 ps at FF (`rst_n` into the reset tree's pin register), flow reports only | top, run 30 |
 | Flat timing across both levels | no failing path | not run on 1.1's layout | none |
 | Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload` |
@@ -63,35 +64,33 @@ timing across all eight lanes (runs/isc_run25.rst).
 Closed for release 1.1: the RTL repair of the configuration broadcast, with the bench run
 `cfgreset` that fails on the RTL before it and passes after it at three lane widths; the `-end`
 on the top's `scan_out` hold multicycle; the function checks at both levels; the four-state reset
-simulation.
+simulation; the lane's layout, SIGNOFF PASS (28 passed) in its recorded sign-off run, with its own checks (floorplan, routed layers, SLVT
+share, scan shift of both chains) passing (run 31).
 
 Open:
 
-* Release 1.1 is not signed off. It needs one `make signoff` of a commit from an empty `build/`,
-  after the two fixes below. Run 30 took 56 minutes for the lane and about three hours for the
-  top's stages, so a clean run with sign-off fits one session only when it starts early.
-* The lane misses sign-off. With the ECO's second round (`18b2a0a`, built in a second work tree
-  and partly run by hand) hold, scan-hop and clock slew misses are gone, but the `res_score`
-  outputs miss by fractions of a ps both ways (setup -0.3 ps at SS on `res_score[80]`, hold
-  -0.4 ps at FF on `res_score[21]`), and the touch-up's buffer on the `res_score[30]` port made a
-  loop and a second driver, which `structure`, `equiv` and `rtl` failed. The port insertion is
-  rewritten to buffer on the driver's side, and that is not yet run.
-* The top misses hold at FF by 12.7 ps on `rst_n` into `u_reset_tree/pin_rst_n`, whose clock pin
-  the ECO's second round buffered for slew (63.8 ps at SS), and by 1.6 ps on row inputs. Its
-  round left -0.2 ps on placement estimates, and the reroute of every net after it cost about
-  9 ps. No fix is in the tree yet.
-* The top's flow stages of run 30 after its first failure were run by hand from the failed command
-  on, so make's stamps do not stand for that database.
+* Release 1.1's top is not signed off. Run 31 builds it from synthesis on the lane's new views
+  (`make signoff` of `259f2cc`, started in the `build/` that run 30 left); the build had reached
+  TOP_REACHED when this README was written, and the top's sign-off run, its own checks, flat
+  timing and the hand-off views follow in the same target. Its saved stages let the target go on
+  from where a session stops it.
+* The fix for the top's `rst_n` hold (the touch-up's clock-pin buffer timed on stale extraction,
+  runs/isc_run31.rst) has no routed result yet.
+* Release 1.1 then needs its release bars (`make release`).
 
 Weaknesses found and not yet fixed:
 
 * The lane's ECO reads the constraints that its flow wrote after the tree, with the reference
-  register chosen then. The top's ECO writes them again first (`flow/isc_top/fresh_sdc.tcl`).
+  register chosen then. On run 30's second-round lane that register was within 1 ps of the mean
+  clock arrival at both corners, and the flow's view and sign-off agreed within 0.4 ps on the
+  result ports. The top's ECO writes them again first (`flow/isc_top/fresh_sdc.tcl`).
+* The touch-up's summary line says that the hold buffers on its paths were "made SLVT". In the
+  lane they are set to `BUFx2_ASAP7_75t_R` (163 in run 31), the lane's hold buffer.
+* The threshold-voltage round prints incremental setup WNS reads per round, which can be far off
+  (-755.6 ps in run 31's lane); its first and last figures and its floors come from full updates.
 * Seven lane mutants survive with no test that kills them. Each is argued not observable at the
   lane's ports, and none is proved so for post-processing or for the bank read during a reset
   (runs/bench_mutants.rst).
-* The ECO's view and sign-off disagree on the setup of the lane's `res_score` outputs (24.7 ps
-  against 110.6 ps on `res_score[30]`). The cause was not looked for.
 
 ## Tools
 
