@@ -133,4 +133,20 @@ global routing        to 00:51; setup -107.9 ps at SS (227 endpoints), hold
 detailed routing      from 00:51, 12 threads, 22.9 GB
 ====================  ==========================================================
 
-TOP_LATER
+The ECO's first round (01:34 to 02:15, 12 threads) repaired setup from -38.5 to +20.2 ps in its
+view and stopped hold at -7.2 ps (``u_row_ingress/input_data[15]``), and rerouted every net; its
+threshold-voltage round read setup -14.2 to +16.1 ps and hold -17.3 to -6.8 ps. The second round
+started at 02:15. Its touch-up buffered the clock pin of ``u_reset_tree/pin_rst_n`` again (65.6 ps
+of slew at SS) and 62 hold endpoints, each time timing on a copy of the extraction without the
+nets it changed (2, then 64 nets); its hold repair then met its 2 ps margin in its own view:
+
+::
+
+   ECO touchup: 2 clock pins buffered; 439 hold buffers and 62 registers made SLVT; 62 hold endpoints buffered, 0 left
+   worst slack min -22.55
+       final |       0 |     107 |            0 |    +0.0% |   2.069 |   0.000 | u_decision/gate_valid$_SDFFE_PN0P_/D
+
+Run 30's round ended at -0.2 ps (RSZ-0064) in the same place. The round's reroute was running
+when this record was written (02:43 UTC). The third round, the finish, the top's sign-off run,
+its own checks, flat timing and the hand-off views follow in the same target and have no result
+here.

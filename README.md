@@ -70,12 +70,13 @@ share, scan shift of both chains) passing (run 31).
 Open:
 
 * Release 1.1's top is not signed off. Run 31 builds it from synthesis on the lane's new views
-  (`make signoff` of `259f2cc`, started in the `build/` that run 30 left); the build had reached
-  TOP_REACHED when this README was written, and the top's sign-off run, its own checks, flat
-  timing and the hand-off views follow in the same target. Its saved stages let the target go on
-  from where a session stops it.
+  (`make signoff` of `259f2cc`, started in the `build/` that run 30 left). The build had reached
+  the reroute of the ECO's second round when this README was written (02:43 UTC). The top's
+  sign-off run, its own checks, flat timing and the hand-off views follow in the same target.
+  Its saved stages let the target go on from where a session stops it.
 * The fix for the top's `rst_n` hold (the touch-up's clock-pin buffer timed on stale extraction,
-  runs/isc_run31.rst) has no routed result yet.
+  runs/isc_run31.rst) has no routed result yet. In its own view the second round's hold repair
+  met its 2 ps margin (+2.1 ps), where run 30's stopped at -0.2 ps.
 * Release 1.1 then needs its release bars (`make release`).
 
 Weaknesses found and not yet fixed:
