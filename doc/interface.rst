@@ -122,8 +122,8 @@ Where requests meet
 =======================================================  ==============================================
 Case                                                     Outcome
 =======================================================  ==============================================
-AXI write and read of one register both valid when the  the write is done first and the read returns
-slave takes its next access                              the new value
+AXI write and read of one register both valid in the     the write is done first and the read returns
+cycle before the slave takes its next access             the new value
 a write whose address and data arrive in different       the slave waits for both and takes them
 cycles                                                   together; one access is open at a time, from
                                                          the cycle its address is taken to the cycle
