@@ -16,7 +16,7 @@ top_run = $(top_orfs) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/$(1) RUN_LOG_N
 top_check = CHECK_DB=$(1) CHECK_CONFIG=flow/isc_top/config.mk \
   $(OPENROAD) -exit -no_init -no_splash scripts/check_top_floorplan.tcl
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-eco top-final top-check \
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-grt top-route top-eco top-capture top-final top-check \
   top-early top-picture ci-top
 
 top-synth: $(top_stamps)/synth.done
@@ -27,6 +27,7 @@ top-cts: $(top_stamps)/cts.done
 top-grt: $(top_stamps)/global_route.done
 top-route: $(top_stamps)/detail_route.done
 top-eco: $(top_stamps)/eco.done
+top-capture: $(top_stamps)/capture.done
 top-final: $(top_stamps)/final.done
 
 # $(call top_report,DATABASE,TAG,CORNER,PARASITICS): worst paths in the functional mode after the trees
@@ -127,8 +128,17 @@ $(top_stamps)/eco.done: $(top_stamps)/eco.hash
 	  PRE_ECO_TCL=$(PROJECT_ROOT)/flow/isc_top/eco_round3.tcl
 	touch $@
 
+# Top capture-side swaps for the last hold misses, on the routed database and the extraction of
+# the ECO's second round (flow/scripts/eco_capture.tcl). The swaps keep each footprint, so the
+# wires stay as routed. It is a stage of its own, after the ECO's three rounds, so that a change
+# to it does not route every net again.
+$(eval $(call stage,isc_top,capture,eco,route,flow/scripts/eco_capture.tcl flow/scripts/eco_view.tcl,$(top_results)/5_route.odb))
+$(top_stamps)/capture.done: $(top_stamps)/capture.hash
+	$(call top_run,eco_capture.tcl,5_10_capture) ECO_CAPTURE_DB=5_route.odb ECO_CAPTURE_SPEF=5_8_eco2.spef
+	touch $@
+
 # Top finish: final database, netlist and GDS with the lanes merged in
-$(eval $(call stage,isc_top,final,eco,final,@ADDITIONAL_GDS @PRE_FINAL_REPORT_TCL flow/scripts/via_resistance.tcl,$(top_results)/6_final.gds))
+$(eval $(call stage,isc_top,final,capture,final,@ADDITIONAL_GDS @PRE_FINAL_REPORT_TCL flow/scripts/via_resistance.tcl,$(top_results)/6_final.gds))
 $(top_stamps)/final.done: $(top_stamps)/final.hash
 	$(top_orfs) do-finish
 	$(top_orfs) do-gds
