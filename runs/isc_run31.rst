@@ -146,7 +146,45 @@ nets it changed (2, then 64 nets); its hold repair then met its 2 ps margin in i
    worst slack min -22.55
        final |       0 |     107 |            0 |    +0.0% |   2.069 |   0.000 | u_decision/gate_valid$_SDFFE_PN0P_/D
 
-Run 30's round ended at -0.2 ps (RSZ-0064) in the same place. The round's reroute was running
-when this record was written (02:43 UTC). The third round, the finish, the top's sign-off run,
-its own checks, flat timing and the hand-off views follow in the same target and have no result
-here.
+Run 30's round ended at -0.2 ps (RSZ-0064) in the same place.
+
+Every run on the machine stopped during that reroute (02:43 UTC). At 03:19 UTC, on the same
+``build/``, the stage's last five commands (the second round from the
+first round's saved database and extraction, the extraction, the constraints and the third
+round), as ``make -n top-eco`` prints them, were run from the same commit; the stage's input hash
+was first found equal to the one it had been built with, and its stamp was then set by hand. The
+stage starts from ``5_3_fillcell.odb``, so a whole run repeats these steps. The second round
+(03:20 to 03:58) routed every net again: 803 new or moved cells, the router's violations 12,300,
+1,238, 795, 17, 1, 1 and 0 in 34 minutes at 12 threads, 26.7 GB at peak. The third round:
+
+::
+
+   ECO VT: on the rerouted database, setup WNS 1.2 ps, hold WNS -5.0 ps
+   ECO VT: 395 swaps to a faster flavour and 318 to a slower one; setup WNS 1.2 to 16.0 ps, hold WNS -5.0 to -2.8 ps; SLVT 4769 of 38591 cells
+
+The hold left was on one endpoint, ``rst_n`` into ``u_reset_tree/pin_rst_n`` (-2.8 ps at FF),
+whose path is nine ``BUFx2_ASAP7_75t_R`` and whose register's clock comes behind the touch-up's
+clock-pin buffer; the round makes only the cells of a path slower, and these are R already.
+
+``make signoff`` of the same commit then finished the top (04:08 to 04:12) and ran the sign-off
+run beside the lane's:
+
+::
+
+   FAIL  slack        28 of 30 items passed, 299 s
+           fail hold/func/FF: -0.003034 ns (at least 0), rst_n to u_reset_tree/pin_rst_n$_DFF_P_/D; 1 of 13251 endpoints miss, by 0.003034 ns in all
+   FAIL  clocks       14 of 16 items passed, 505 s
+           fail port_skew/func/SS/clk: 0.051209 ns (at most 0.041667), u_reset_tree/pin_rst_n$_DFF_P_/CLK at 0.8091, mean 0.7579; 1 of 257 port registers over
+           fail port_skew/func/TT/clk: 0.042675 ns (at most 0.041667), u_reset_tree/pin_rst_n$_DFF_P_/CLK at 0.6376, mean 0.595; 1 of 257 port registers over
+   SIGNOFF FAIL isc_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, ``drc`` (3,104 s) and ``routing`` among them: setup +15.8 ps at SS,
+power 179.13 mW, 38,591 standard cells (scripts/check_slvt.tcl, SLVT 12.36%). The lane's sign-off
+run in the same target passed again (SIGNOFF PASS isc_lane, 28 passed). The top's own checks
+passed: floorplan, routed layers, SLVT share and the scan shift of 16 chains, and the four-state
+reset simulation. Flat timing (scripts/flat_timing.sh) failed on the same endpoint, hold -3.0 ps
+at FF in both modes; setup +12.8 ps at SS, the lanes' mean clock arrivals 32.7 ps apart at SS.
+
+The two misses are one: the buffer that the touch-up put on that register's clock pin for slew
+(``clk_slew_0_``, 43 ps at FF behind the long leaf wire of ``clkbuf_leaf_278_clk_regs``) makes
+its clock late. Run 32 (runs/isc_run32.rst) mends it in a stage of its own.

@@ -178,6 +178,11 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      repair, both levels from
      synthesis on the first lane's
      views; flow reports only
+31   touch-up on extraction          GDS        +15.8     0            -3.0       0         0    5,442.9    38,591
+     without the nets it changes,
+     on the lane of run 31; one
+     register's clock late behind
+     its clock-pin buffer
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 Runs 21 and 23 give their sign-off runs' figures and their cell counts from
