@@ -183,6 +183,11 @@ Run  Change                          Stage      WNS (ps)  TNS (ps)     Hold (ps)
      on the lane of run 31; one
      register's clock late behind
      its clock-pin buffer
+32   capture stage: clock buffer     GDS        +15.8     0            +3.0       0         0    5,442.9    38,591
+     and capture register flavour
+     swaps for the late port
+     register (make signoff of
+     d07065d on run 31's build)
 ===  ==============================  =========  ========  ===========  =========  ========  ===  =========  ======
 
 Runs 21 and 23 give their sign-off runs' figures and their cell counts from
@@ -197,7 +202,12 @@ it, whose route did not converge. Run 28 (runs/isc_run28.rst) is the ECO with th
 built by ``make signoff`` of ``84ae6c4`` on run 27's saved lane and start stages: its setup and
 hold are flat timing's (``scripts/flat_timing.sh``), its cell count from
 ``scripts/check_slvt.tcl``, and its DRC column the router's; sign-off's ``routing`` check reads
-226 spacing violations beside the rerouted nets. Run 29 (runs/isc_run29.rst) is the same ECO
+226 spacing violations beside the rerouted nets. Runs 30 to 32 lay out release 1.1 from
+synthesis at both levels. Run 30 (runs/isc_run30.rst) gives its flow's reports. Run 31
+(runs/isc_run31.rst) failed its sign-off run on one port register, and run 32
+(runs/isc_run32.rst), on run 31's build with a stage added after the ECO, passes its recorded
+sign-off run (SIGNOFF PASS), with flat timing. Both give their sign-off runs' figures and their
+cell counts from scripts/check_slvt.tcl. Run 29 (runs/isc_run29.rst) is the same ECO
 with the held nets near the routed ones kept as FIXED wiring, on run 28's saved lane and start
 stages; its setup and hold are flat timing's, and sign-off's ``routing`` and ``drc`` pass. Runs 24, 25 and 26 are clean builds by ``make signoff``, each
 stage run whole (runs/isc_run24.rst, runs/isc_run25.rst, runs/isc_run26.rst); their figures are their sign-off
