@@ -43,7 +43,7 @@ First review
      - ``scan_en`` held at 1 in ``shift`` left every register behind an ICG untimed.
      - serious
      - In ``shift`` only ``test_mode`` is held, and ``scan_en`` is timed on ``clk``.
-     - shift-mode timing in the sign-off runs of lane and top run 25 (commit ``f103fca``, top shift setup +753.0 ps at SS); scan shift simulation of both lane chains and all 16 top chains in run 25, repeated in run 26 (commit ``747d993``)
+     - shift-mode timing in the sign-off runs of lane run 31 and top run 32 (commit ``d07065d``, top shift setup +663.5 ps at SS); scan shift simulation of both lane chains and all 16 top chains in the same runs
    * - R6
      - Far lanes needed seven registers to the gate output against the six-cycle limit.
      - serious
@@ -53,7 +53,7 @@ First review
      - The configuration bus to lane 7 needed 521 ps against a 458 ps share.
      - serious
      - Registered once per lane pair, and each interface budgeted from its own source.
-     - lane budgets rebudgeted from the flat timing of run 21 (commit ``e77463d``); lane run 25 meets them in its sign-off run, and flat timing of run 25 (commit ``f103fca``) passes every port of all eight instances
+     - lane budgets rebudgeted from the flat timing of run 21 (commit ``e77463d``); lane run 31 meets them in its sign-off run, and flat timing of lane run 31 with top run 32 (commit ``d07065d``) passes every port of all eight instances
    * - R8
      - Ten SRAMs need 420 um of logic-facing edge, more than a 145 um square lane offers.
      - serious
@@ -68,7 +68,7 @@ First review
      - The SRAM view draws 3.2 mW at 1.2 GHz, and the IR split was inverted against the kit's measured drops.
      - serious
      - Bank groups are clock gated, power is taken with workload activity, and the split is 0.5% lane and 2.5% top.
-     - power and static IR drop in the sign-off runs of lane and top run 25 (commit ``f103fca``): lane 0.27% and 20.07 mW, top 1.38% on VDD and 1.22% on VSS, 179.3 mW (estimates, typical SRAM view)
+     - power and static IR drop in the sign-off runs of lane run 31 and top run 32 (commit ``d07065d``): lane 0.21% and 20.01 mW, top 1.48% on VDD and 1.39% on VSS, 179.1 mW (estimates, typical SRAM view)
    * - R11
      - The last layer-1 writes to feature banks met layer 2's first reads.
      - minor
@@ -132,7 +132,7 @@ same way.
      - The release 1.0 vectors write a random word to 0x018 and expect DECERR and read data 0. On 1.1 the write answers OKAY and sets the mask, the read returns it, and later cells of the same run leave with reason 1 where the model expects 0. The bench fails on the RTL and both netlists, and no directed case reaches the mutants of the new logic.
      - serious
      - The model, the vector generator and the testbench change with the RTL, first as patches in ``eco/release-1.1/`` and now in the tree. The model holds the register and its rule, and 0x018 leaves the DECERR probes. Directed cases cover a disabled argmax class above its threshold, a saturated score at ``THRESH`` 32767 with its class disabled, a disabled class that is not the argmax, a write in the compare stage's cycle, a write with ``wstrb`` of 0, and the reset value.
-     - bench on the RTL and both netlists, coverage and mutants on the 1.1 RTL; gate-level runs of the release 1.1 sign-off run on the ECO's netlist
+     - bench on the RTL and both netlists, coverage and mutants on the 1.1 RTL; gate-level runs in the sign-off runs of the ECO (run 29) and of the release 1.1 layout (lane run 31, top run 32)
    * - E2
      - Rerouting only the touched nets has never finished on this top. Run 16 stopped with DRT-1231 after about an hour, and the trials in runs 23 and 25 stopped with DRT-1231 on ``capture_score`` SI and SE pins that had not been touched, or took 25 minutes an iteration with 607 violations. A plan that depends on it has no route step known to finish.
      - serious

@@ -6,15 +6,15 @@ um) that contains eight placed copies of one hardened lane partition
 (``isc_lane``, 231.66 x 94.23 um). The top's own floorplan script places the
 lanes, so the top's layout and netlist are complete as delivered. The lane's
 views are delivered as well, for timing, verification and any assembly of your
-own around the lanes. Release 1.0 is signed off (run 25). Release 1.1 adds one
+own around the lanes. Release 1.0 is signed off (run 25), and so is release
+1.1 (lane run 31, top run 32). Release 1.1 adds one
 register and mends the configuration broadcast under a core reset, as described
 at the end of these notes. The README lists what is closed and what is open, and
 signoff/pending gives each open item with its figure.
 
-Measured figures below name their run. The latest are lane run 25 and top
-run 25, the clean build of ``make signoff`` at commit ``f103fca`` (runs/isc_run25.rst); lane
-run 25 repeats lane run 23 exactly, so lane figures that name run 23 hold for it, and the top's
-floorplan, pins and tree are those of top run 23 up to its ECO. runs/table.rst lists every run. Figures of
+Measured figures below name their run. The latest are lane run 31 and top run 32, the
+release 1.1 layout of both levels, built by ``make signoff`` of commit ``d07065d``
+(runs/isc_run31.rst, runs/isc_run32.rst). runs/table.rst lists every run. Figures of
 earlier runs stand only where they are kept as history, and say so.
 
 Views
@@ -61,8 +61,8 @@ whether or not flat timing passed, and the manifest repeats its verdict line.
 The SPEF files are the sign-off run's extraction at SS, TT and FF when that
 run extracted the final netlist (its layout netlist equals ``6_final.v``).
 Otherwise the flow's single ``6_final.spef`` is handed over as
-``isc_lane.spef`` or ``isc_top.spef``. In lane run 23 and top run 23 (second
-ECO round) the three sign-off files of each level are identical, byte for
+``isc_lane.spef`` or ``isc_top.spef``. In lane run 31 and top run 32 the
+three sign-off files of each level are identical, byte for
 byte, since the kit has a single extraction rule file (``rcx_patterns.rules``).
 Both netlists are flat, so a slash belongs to an instance name. The sign-off
 SPEF says so with ``*DIVIDER |``, and the flow's SPEF leaves the slashes bare.
@@ -91,7 +91,7 @@ Lanes 0 to 3 form the south row in R0, so their pins face north. Lanes 4 to 7
 form the north row mirrored about the x axis (MX, ``FS`` in DEF), so their
 pins face south. Both rows face the spine between them, which holds the hub
 and is 42.39 um tall. ``flow/isc_top/place_lanes.tcl`` places them as below
-(read from the final database of top run 23; the origin is the DEF location,
+(read from the final database of top run 32; the origin is the DEF location,
 the lower left corner of the placed outline).
 
 =========  =====  ===========  ====================
@@ -109,7 +109,7 @@ u_lane7    north  MX           (899.424, 138.780)
 
 A lane's x must be a multiple of 0.432 um, so that it sits on the M5 track
 grid and on the site grid. Off the tracks the router finds no access point for
-some lane pins. The plain channels are 12 um at most. In top run 23 they are
+some lane pins. The plain channels are 12 um at most. In top run 32 they are
 11.988 um between lanes and 11.790 um between the keep-out and ``u_lane1``.
 
 Supply
@@ -133,8 +133,8 @@ their drops add.
 =====  ==============  ============================================================
 Level  Share per rail  Measured
 =====  ==============  ============================================================
-lane   0.5%            0.27% (lane run 23 sign-off, worst rail)
-top    2.5%            1.38% (top run 25 sign-off, worst rail, VDD; VSS 1.22%)
+lane   0.5%            0.21% (lane run 31 sign-off, worst rail, VDD; VSS 0.20%)
+top    2.5%            1.48% (top run 32 sign-off, worst rail, VDD; VSS 1.39%)
 =====  ==============  ============================================================
 
 Every active SRAM counts at 1.5 mW, which is an estimate.
@@ -157,7 +157,7 @@ Port               What the chip must provide
 
 The AXI master must run on ``s_axi_aclk`` itself. The design holds no
 synchronizer, so an asynchronous master needs its own bridge outside the
-block. The clock pin positions are the centres of their M5 pins in top run 23. The other port groups
+block. The clock pin positions are the centres of their M5 pins in top run 32. The other port groups
 sit on fixed edges: ``row_`` on the north edge above the control column,
 ``gate_`` on the east edge at the spine, and the AXI, reset and test ports on
 the south edge west of the keep-out.
@@ -171,14 +171,14 @@ delay from the pin to the lane's registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and the abstract stage adds the mean arrival at its
 registers, measured on the final lane. The figures below are read from
 ``build/isc_lane/abstract``, which ``make lane-abstract`` wrote from the final
-database of lane run 23, one corner per run (the mean at TT is not measured).
+database of lane run 31, one corner per run (the mean at TT is not measured).
 
 ======  ================  ================  ================  ================  ==================  ===============
 Corner  Min, rise (ps)    Min, fall (ps)    Max, rise (ps)    Max, fall (ps)    Mean at regs (ps)   Pin cap. (fF)
 ======  ================  ================  ================  ================  ==================  ===============
-SS      223.3             241.2             284.3             312.4             274.9               8.41
-TT      170.0             176.9             224.2             236.1             not measured        8.78
-FF      140.5             143.2             190.3             199.6             170.1               9.33
+SS      218.2             236.2             323.2             346.7             270.9               8.76
+TT      167.0             174.1             253.0             267.1             not measured        9.12
+FF      137.5             140.6             212.8             223.4             166.2               9.68
 ======  ================  ================  ================  ================  ==================  ===============
 
 The top's tree builder puts the lanes' clock pins on a tree of their own and
@@ -227,14 +227,15 @@ FF      434.1 to 546.7               415.3 to 532.5           162.9             
 
 Within one lane the registers spread at most 50.9 ps at SS and 45.8 ps at FF.
 
-With the measured insertion and the ECO's trim (run 25, flat timing of both sign-off layouts),
+With the measured insertion and the ECO's trim (flat timing of lane run 31 and top run 32, both
+sign-off layouts),
 the mean register arrivals of ``clk`` were, in ps:
 
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
 Corner  Top      Lane 0   Lane 1   Lane 2   Lane 3   Lane 4   Lane 5   Lane 6   Lane 7   Spread  Offset
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
-SS      763.4    745.5    724.3    746.0    732.5    745.3    748.5    745.6    731.1    24.2    -39.1
-FF      498.7    493.8    478.7    480.9    494.2    493.7    492.7    480.8    493.0    15.5    -20.0
+SS      757.9    735.7    733.5    759.1    766.2    735.3    733.6    758.9    765.4    32.7    -24.4
+FF      502.2    485.4    486.8    486.0    510.5    485.3    486.8    485.9    509.7    25.2    -16.9
 ======  =======  =======  =======  =======  =======  =======  =======  =======  =======  ======  ========
 
 Spread is between the lanes and offset is the worst lane's from the top's registers, both within
@@ -287,7 +288,7 @@ Scan and test mode
 ------------------
 
 Every flop is a scan flop. The lane has two chains (``scan_in[1:0]`` to
-``scan_out[1:0]``), each of 1,576 flops in lane run 23. The top has sixteen.
+``scan_out[1:0]``), each of 1,576 flops in lane run 31. The top has sixteen.
 In the current flow (``flow/isc_top/scan_stitch.tcl``), chain c is stitched
 as follows:
 
@@ -306,26 +307,26 @@ as follows:
 A scan flop has only an inverted output, so a chain inverts its data once per
 flop. The latch does not invert.
 
-In top run 23 (first ECO round, final netlists of both levels,
-``scripts/sim_scan_shift.sh``, every chain shifting with two seeds), the top's
-5,969 flops and the lanes' 16 chains make chains of 1,688 to 2,160 flops.
-Chain 0 holds the latch and 2,019 flops, 443 of them the top's own:
+In top run 32 (final netlists of both levels, ``scripts/sim_scan_shift.sh``,
+every chain shifting), the top's 5,977 flops and the lanes' 16 chains make
+chains of 1,681 to 2,161 flops. Chain 1 holds the latch and 2,048 flops, 472
+of them the top's own:
 
 =====  ======  ====================  =====  ======  ====================
 Chain  Flops   Top's own, lane       Chain  Flops   Top's own, lane
 =====  ======  ====================  =====  ======  ====================
-0      2,019   443, ``u_lane0`` 0    8      2,129   553, ``u_lane4`` 0
-1      1,889   313, ``u_lane0`` 1    9      2,129   553, ``u_lane4`` 1
-2      2,160   584, ``u_lane1`` 0    10     2,160   584, ``u_lane5`` 0
-3      2,160   584, ``u_lane1`` 1    11     2,160   584, ``u_lane5`` 1
-4      1,957   381, ``u_lane2`` 0    12     1,837   261, ``u_lane6`` 0
-5      1,957   381, ``u_lane2`` 1    13     1,838   262, ``u_lane6`` 1
-6      1,706   130, ``u_lane3`` 0    14     1,688   112, ``u_lane7`` 0
-7      1,707   131, ``u_lane3`` 1    15     1,689   113, ``u_lane7`` 1
+0      1,917   341, ``u_lane0`` 0    8      2,132   556, ``u_lane4`` 0
+1      2,048   472, ``u_lane0`` 1    9      2,133   557, ``u_lane4`` 1
+2      2,161   585, ``u_lane1`` 0    10     2,161   585, ``u_lane5`` 0
+3      2,161   585, ``u_lane1`` 1    11     2,161   585, ``u_lane5`` 1
+4      1,931   355, ``u_lane2`` 0    12     1,834   258, ``u_lane6`` 0
+5      1,931   355, ``u_lane2`` 1    13     1,835   259, ``u_lane6`` 1
+6      1,712   136, ``u_lane3`` 0    14     1,681   105, ``u_lane7`` 0
+7      1,713   137, ``u_lane3`` 1    15     1,682   106, ``u_lane7`` 1
 =====  ======  ====================  =====  ======  ====================
 
-The ECO rounds after it add no flop. Take the order from the netlist that you
-are handed, and check its source in the manifest.
+Take the order from the netlist that you are handed, and check its source in
+the manifest.
 
 In ``shift`` mode ``test_mode`` is held at 1, which keeps every SRAM chip
 enable low, so shifting never writes a memory. ``scan_en`` is an ordinary
@@ -335,15 +336,15 @@ input timed on ``clk``, and it is the test enable of every clock gate. Both
 
 ``scan_en`` reaches the SE pins through a buffer tree at both levels
 (``flow/scripts/scan_enable_tree.tcl``). With it, shift setup at SS was
-+682.2 ps in lane run 23, +763.8 ps in top run 23 and +743.5 ps in flat timing
-of both run-23 layouts, against a shift period of 5,000 ps. Before the tree
++665.4 ps in lane run 31, +663.5 ps in top run 32 and +637.7 ps in flat timing
+of both layouts, against a shift period of 5,000 ps. Before the tree
 (top run 19, lane run 15), flat timing read -2,136.8 ps.
 
 PLL keep-out
 ------------
 
 The keep-out is 45 x 45 um on the south edge, centred one third of the die
-width from the west corner. In top run 23 it spans x = 355.338 to 400.338 um
+width from the west corner. In top run 32 it spans x = 355.338 to 400.338 um
 and y = 0 to 45 um. ``flow/isc_top/keepout.tcl`` puts a placement blockage and
 routing obstructions on M1 to M7 over it and cuts the rows that cross it, so
 no cell, tap or wire below M8 lies inside it. The M8 and M9 grid straps pass
