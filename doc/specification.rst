@@ -746,12 +746,13 @@ SLVT cells stay at or under 35% of the cells at each level.
 Releases
 --------
 
-=======  ===========  ====================================================
+=======  ===========  ==============================================================
 Release  Commit       Change
-=======  ===========  ====================================================
+=======  ===========  ==============================================================
 1.0      ``cbcbbf2``  first release, signed off on run 25
-1.1      not yet      class sort enable (``CLASS_ENABLE``)
-=======  ===========  ====================================================
+1.1      ``d8596d9``  class sort enable (``CLASS_ENABLE``) and the broadcast repair,
+                      signed off on lane run 31 and top run 32
+=======  ===========  ==============================================================
 
 Release 1.1
 ~~~~~~~~~~~

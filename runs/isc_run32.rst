@@ -120,6 +120,21 @@ The lanes' mean register arrivals were 32.7 ps apart at SS (25.2 ps at FF), and 
 24.4 ps from the top's registers, both under 41.7 ps. ``make handoff`` passed (36 files).
 doc/instance_slack.rst was written again from this flat run.
 
+Release bars
+~~~~~~~~~~~~
+
+``make release`` (scripts/release_bars.sh) on the same build, after the recorded runs and with
+run 32's record committed (``d8596d9``, whose build inputs equal ``d07065d``'s): the lane with
+``-j 6`` in 922 s beside the top with ``-j 8`` in 2,731 s.
+
+::
+
+   SIGNOFF PASS isc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS isc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs' figures equal the recorded runs', so release 1.1 is ``d8596d9``.
+
 Margins left
 ------------
 

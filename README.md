@@ -9,18 +9,20 @@ AXI4-Lite on a 2:1 clock. The design targets ASAP7 at 1.2 GHz: one hardened lane
 partition (`isc_lane`, ten SRAMs) placed eight times under a shared top
 (`isc_top`), 80 SRAMs in all.
 
-![Routed top (release 1.1, run 30, drawn by flow/isc_top/picture.tcl): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
+![Routed top (release 1.1, run 32, drawn by flow/isc_top/picture.tcl): eight lanes in two rows, the spine between them with its cells by unit, and the PLL keep-out in the control column](runs/isc_top_final.png)
 
 ## Releases
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
 | 1.0 | `cbcbbf2` | first release | SIGNOFF PASS at both levels, recorded and with the release bars (run 25) |
-| 1.1 | not released | `CLASS_ENABLE` at 0x018, and weight words that reach every lane or none across a core reset | not signed off: run 31's lane passes sign-off, and its top has no sign-off run yet (below) |
+| 1.1 | `d8596d9` | `CLASS_ENABLE` at 0x018, and weight words that reach every lane or none across a core reset | SIGNOFF PASS at both levels, recorded and with the release bars (lane run 31, top run 32) |
 
 Release 1.0 was built by a clean `make signoff` of commit `f103fca` (the same design, flow and
 constraints as `cbcbbf2`), and each level passed its recorded run and its release bars
-(runs/isc_run25.rst).
+(runs/isc_run25.rst). Release 1.1 was built by `make signoff` of commit `d07065d`, whose build
+inputs equal `d8596d9`'s, and `make release` passed at both levels on that build
+(runs/isc_run32.rst).
 
 Release 1.1 adds a class sort enable and mends the configuration broadcast under a core reset
 (doc/specification.rst, Resets and Releases). The repair changes the lane's RTL as well as the
@@ -31,56 +33,60 @@ and run at commit `c94eceb`.
 
 ## Targets and results
 
-Run 31 (runs/isc_run31.rst) is `make signoff` of commit `259f2cc` on the stages that run 30 left
-(runs/isc_run30.rst): the lane from its ECO stage on, the top from synthesis on the lane's new
-views. The lane's figures below come from its sign-off run in that build. The top's come from run
-30, built on the lane's earlier views, until run 31's top is finished. Function figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on the tree of `6802dbb`
-(runs/bench_mutants.rst). Release 1.0's figures are in runs/isc_run25.rst.
+The figures below are those of release 1.1's layout. Run 31 (runs/isc_run31.rst) is `make
+signoff` of commit `259f2cc`, which laid out the lane and, on its views, the top. Run 32
+(runs/isc_run32.rst) is `make signoff` of commit `d07065d` on run 31's build: the lane's stages
+were up to date, and the top went on from a stage added after its ECO. Both levels' figures come
+from the sign-off runs and own checks of run 32's target, the lane's being equal to run 31's.
+Release 1.0's figures are in runs/isc_run25.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 1.2 GHz (833.3 ps) | setup +5.3 ps at SS, hold +2.7 ps at FF | lane sign-off, run 31 |
-| Clock slew | 60 ps at TT | lane 28.6 ps | lane sign-off, run 31 |
+| Core clock, top | 1.2 GHz (833.3 ps) | setup +15.8 ps at SS, hold +3.0 ps at FF | top sign-off, run 32 |
+| Flat timing across both levels | no failing path | setup +12.8 ps at SS, hold +3.0 ps at FF, every port of all eight lanes met | scripts/flat_timing.sh, run 32 |
+| Lanes' clock arrival | 41.7 ps apart and from the top | 32.7 ps apart, worst lane 24.4 ps from the top (SS) | scripts/flat_timing.sh, run 32 |
+| Port register skew, top | 41.7 ps (`clk`) | 36.9 ps at SS (`u_reset_tree/pin_rst_n`) | top sign-off, run 32 |
+| Clock slew | 60 ps at TT | lane 28.6 ps, top 36.8 ps | sign-off, runs 31 and 32 |
 | Lane cells (planned 27,000) | 54,000 | 30,160 synthesized, 35,119 routed | lane, run 31 |
-| Static IR drop, power | 0.5% lane | lane 0.21%, 20.01 mW | lane sign-off, run 31 |
-| SLVT share, lane | 35% | 23.35% | scripts/check_slvt.tcl, run 31 |
-| Scan chains, lane | every chain shifts | 2 chains of 1,576 flops | scripts/sim_scan_shift.sh, run 31 |
-| Core clock, top | 1.2 GHz (833.3 ps) | func: setup +9.1 ps at SS, hold -12.7 ps at FF (`rst_n` into the reset tree's pin register), flow reports only | top, run 30 |
-| Flat timing across both levels | no failing path | not run on 1.1's layout | none |
+| Top own cells (planned 24,000) | 30,000 | 24,310 synthesized, 38,591 routed | top, run 32 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.21%, top 1.48% (VDD) | sign-off, runs 31 and 32 |
+| Power (workload, TT) | none | lane 20.01 mW, top with its lanes 179.1 mW | sign-off, runs 31 and 32 |
+| SLVT share | 35% a level | lane 23.35%, top 12.36% | scripts/check_slvt.tcl, run 32 |
+| Scan chains | every chain shifts | lane 2 chains of 1,576 flops, top 16 chains of 1,681 to 2,161 | scripts/sim_scan_shift.sh, run 32 |
 | Scores after a cell's last row | 32,000 cycles | 27,796 (N(6)), bench latency 27,811 | bench `+test=workload` |
 | Sustained cell interval | 5,920 cycles | 5,595 | bench `+test=workload` |
 | Weight word across a core reset | every lane or none, every lane after OKAY | every lane at each offset from 0 to 5 cycles, `OC_WIDTH` 6, 8 and 10 | bench `+test=cfgreset`, scripts/sim_cfg_reset.sh |
-| Top own cells (planned 24,000) | 30,000 | 38,953 routed | top, run 30 |
-| SLVT share | 35% a level | top 11.36% | scripts/check_slvt.tcl, run 30 |
-| Line and branch coverage | 90% | lane 100% / 100%, top 99.84% / 99.56% | `6802dbb` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 26 / 17, top 27 / 18 | `6802dbb` |
+| Line and branch coverage | 90% | lane 100% / 100%, top 99.84% / 99.56% | sign-off, run 32 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 26 / 17, top 27 / 18 | sign-off, run 32 |
+
+Power and IR drop count every active SRAM at 1.5 mW, and every timing figure rests on the SRAM's
+typical-only view, so both are estimates.
 
 ## What is closed and what is open
 
 Closed: release 1.0, signed off at both levels with the release bars, every own check and flat
 timing across all eight lanes (runs/isc_run25.rst).
 
-Closed for release 1.1: the RTL repair of the configuration broadcast, with the bench run
-`cfgreset` that fails on the RTL before it and passes after it at three lane widths; the `-end`
-on the top's `scan_out` hold multicycle; the function checks at both levels; the four-state reset
-simulation; the lane's layout, SIGNOFF PASS (28 passed) in its recorded sign-off run, with its own checks (floorplan, routed layers, SLVT
-share, scan shift of both chains) passing (run 31).
+Closed: release 1.1's design, signed off. In run 32's `make signoff` both levels gave SIGNOFF PASS
+in their recorded sign-off runs (lane 28 passed, top 29 passed), the own checks passed at both
+levels (floorplan, routed layers, SLVT share, scan shift of every chain, the four-state reset
+simulation), flat timing passed, and `make handoff` wrote every view. This covers the repair of
+the configuration broadcast, with the bench run `cfgreset` that fails on the RTL before it and
+passes after it at three lane widths, and the `-end` on the top's `scan_out` hold multicycle.
+signoff/pending is empty.
 
-Open:
+Closed: release 1.1, whose release bars (`make release`) passed at both levels on run 32's build.
 
-* Release 1.1's top is not signed off. Run 31 builds it from synthesis on the lane's new views
-  (`make signoff` of `259f2cc`, started in the `build/` that run 30 left). The build had reached
-  the reroute of the ECO's second round when this README was written (02:43 UTC). The top's
-  sign-off run, its own checks, flat timing and the hand-off views follow in the same target.
-  Its saved stages let the target go on from where a session stops it.
-* The fix for the top's `rst_n` hold (the touch-up's clock-pin buffer timed on stale extraction,
-  runs/isc_run31.rst) has no routed result yet. In its own view the second round's hold repair
-  met its 2 ps margin (+2.1 ps), where run 30's stopped at -0.2 ps.
-* Release 1.1 then needs its release bars (`make release`).
+Open: nothing of release 1.1's targets. The weaknesses below are known and not yet fixed.
 
-Weaknesses found and not yet fixed:
+Weaknesses:
 
+* The touch-up of the top's ECO buffers the clock pins of registers over the slew bound, which
+  delays those registers' clocks. Run 31's `u_reset_tree/pin_rst_n` ended 51.2 ps late and failed
+  sign-off. The capture stage (`flow/scripts/eco_capture.tcl`) mends it only by swapping the
+  flavour of clock buffers and capture registers, and left that register 36.9 ps late, 4.8 ps
+  under the limit, with no buffer on its clock path left to swap.
 * The lane's ECO reads the constraints that its flow wrote after the tree, with the reference
   register chosen then. On run 30's second-round lane that register was within 1 ps of the mean
   clock arrival at both corners, and the flow's view and sign-off agreed within 0.4 ps on the
